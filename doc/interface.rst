@@ -1,0 +1,482 @@
+Hexham-MTU interface
+====================
+
+This document gives what is seen at the ports and registers of ``mtu_top``
+and of the hardened tile ``mtu_tile``. It is written to verify from. Times
+are in cycles of the clock named. A registered output is driven straight
+from a flip-flop. A registered input reaches only flip-flops, through no
+more logic than a load enable or an address decode, and never reaches an
+output without passing a flip-flop.
+
+Records and ordering
+--------------------
+
+A record is 64 bits. The key is bits 63:32 and the row ID is bits 31:0.
+Records are sorted by unsigned key, ascending. Records with equal keys may
+leave in either order, so a checker must compare the output's keys for
+non-decreasing order and the output's records as a multiset against the
+input. Row IDs are carried unchanged.
+
+In every 512-bit beat, record ``j`` (0 to 7) occupies bits ``64j+63:64j``
+and lies at byte address ``base + 8j``. In the tile's 256-bit output, record
+``j`` (0 to 3) occupies bits ``64j+63:64j``.
+
+Top level ports
+---------------
+
+All channel ports are on ``core_clk`` and are packed over the four channels,
+channel ``c`` in the ``c``-th slice (for example ``rd_req_addr[40c+39:40c]``).
+Every top port is registered inside ``mtu_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - description
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 0.8 GHz
+   * - ``fabric_clk``
+     - 1
+     - in
+     -
+     - AHB-Lite clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 1 each
+     - in
+     -
+     - shift and capture clocks of groups 0 to 3, used when ``test_mode`` is 1
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``fabric_rst_n``
+     - 1
+     - in
+     - async
+     - fabric reset, active low
+   * - ``rd_req_valid``, ``rd_req_ready``
+     - 4, 4
+     - out, in
+     - core
+     - read request handshake per channel
+   * - ``rd_req_addr``
+     - 4 x 40
+     - out
+     - core
+     - byte address of a 64-byte beat, bits 5:0 zero
+   * - ``rd_req_tag``
+     - 4 x 7
+     - out
+     - core
+     - request tag (leaf of the channel 6:3, page 2, beat 1:0)
+   * - ``rd_ret_valid``, ``rd_ret_ready``
+     - 4, 4
+     - in, out
+     - core
+     - read return handshake per channel
+   * - ``rd_ret_tag``
+     - 4 x 7
+     - in
+     - core
+     - tag of the request that this beat answers
+   * - ``rd_ret_data``
+     - 4 x 512
+     - in
+     - core
+     - eight records
+   * - ``wr_valid``, ``wr_ready``
+     - 4, 4
+     - out, in
+     - core
+     - write handshake per channel
+   * - ``wr_addr``
+     - 4 x 40
+     - out
+     - core
+     - byte address of the beat, bits 5:0 zero
+   * - ``wr_mask``
+     - 4 x 8
+     - out
+     - core
+     - bit ``j`` set when record ``j`` is written
+   * - ``wr_data``
+     - 4 x 512
+     - out
+     - core
+     - eight records
+   * - ``ahb_hsel``, ``ahb_haddr[31:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``,
+       ``ahb_hprot[3:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     -
+     - in
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     -
+     - out
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - 1
+     - out
+     - fabric
+     - interrupt, active high, level
+   * - ``scan_in``, ``scan_out``
+     - 32, 32
+     - in, out
+     - shift
+     - scan chain ends, chain ``c`` on bit ``c``
+   * - ``scan_en``
+     - 1
+     - in
+     - shift
+     - scan shift enable
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - selects the scan clocks and bypasses the reset synchronizers
+
+All valid/ready channels follow the usual rules: a transfer takes place in
+a cycle in which both valid and ready are high; once valid is high, it and
+the payload stay unchanged until the transfer; ready may change at any time.
+
+Read request channel
+~~~~~~~~~~~~~~~~~~~~
+
+Each request asks for one 64-byte beat. The tag names the leaf of the
+channel (0 to 15), the page (0 or 1) and the beat within the page (0 to 3).
+Tags of requests that are outstanding at the same time are all different.
+Each SRAM of a channel presents new requests only in its own slot, the
+cycles in which a free-running count of ``core_clk`` cycles modulo 8 equals
+the SRAM's index in the channel (``(leaf / 2) mod 8``); a request that is not
+accepted in its slot stays valid until it is accepted. At most 64 requests
+are outstanding on a channel.
+
+Read return channel
+~~~~~~~~~~~~~~~~~~~
+
+The memory side must return the beats of each channel in the order in which
+their requests were accepted on that channel, with the tag of the request,
+and no later than 512 ``core_clk`` cycles after the request was accepted.
+The design accepts no other order. A return whose tag is not that of the
+oldest outstanding request of its channel is a protocol error: the beat is
+accepted and dropped, the error is flagged (event ``TAG_ERROR``), and the
+oldest request stays outstanding, so the job cannot complete until a core
+reset.
+
+``rd_ret_ready`` is high in normal operation. It falls only when a beat
+finds the staging buffer of its SRAM still busy with the previous beat,
+which can happen when requests wait for ``rd_req_ready`` or when the return
+latency varies. The fill unit then holds the beat, and one more beat that
+arrives in the cycle in which ``rd_ret_ready`` falls is kept in a skid
+register, so no accepted beat is ever lost.
+
+Write channel
+~~~~~~~~~~~~~
+
+A write beat carries up to eight records of one tile's merged output at
+consecutive addresses. Tile ``t`` (0 to 7) writes its output from
+``dst_base + 64 x run_length x t`` upwards, in order. Every beat but the
+tile's last carries eight records; the last may carry one to eight, always
+records ``0`` to ``n-1`` of the beat. A tile whose runs hold no records
+writes nothing. The order of beats between the two tiles of a channel is
+free (they write to disjoint ranges). While ``wr_ready`` is low the beat is
+held, and the tiles behind it stall; no record is dropped.
+
+AHB-Lite slave
+--------------
+
+The slave has no wait states: ``ahb_hreadyout`` is always 1 and
+``ahb_hresp`` is always OKAY. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high in its address phase. Only
+word accesses (``ahb_hsize`` = 2) are defined; other sizes are treated as
+word accesses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. The register
+is addressed by ``ahb_haddr[7:2]``; bits 31:8 and 1:0 are ignored. Read
+data is returned in the data phase. A read of an unmapped offset returns 0,
+and a write to one has no effect. A read in the data phase right after a
+write to the same register returns the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ``SRC_LO``
+     - RW
+     - 0
+     - source base, bits 31:0
+   * - 0x04
+     - ``SRC_HI``
+     - RW
+     - 0
+     - source base, bits 39:32 in 7:0; bits 31:8 read 0
+   * - 0x08
+     - ``DST_LO``
+     - RW
+     - 0
+     - destination base, bits 31:0
+   * - 0x0C
+     - ``DST_HI``
+     - RW
+     - 0
+     - destination base, bits 39:32 in 7:0
+   * - 0x10
+     - ``RUN_LENGTH``
+     - RW
+     - 0
+     - records per run, bits 23:0
+   * - 0x14
+     - ``RUN_COUNT``
+     - RW
+     - 0
+     - number of runs, bits 7:0
+   * - 0x18
+     - ``SUBMIT``
+     - W
+     -
+     - a write with bit 0 set queues the descriptor held in 0x00 to 0x14; reads 0
+   * - 0x1C
+     - ``STATUS``
+     - R
+     - 0
+     - bit 0 queue full, bits 2:1 queued descriptors (0 to 2), bit 3 job running
+   * - 0x20
+     - ``EVENTS``
+     - RW1C
+     - 0
+     - bit 0 ``DONE``, 1 ``REFUSED``, 2 ``ABORTED``, 3 ``TAG_ERROR``, 4 ``DROPPED``
+   * - 0x24
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 4:0 enable the events of the same bits onto ``ahb_irq``
+   * - 0x28
+     - ``DONE_COUNT``
+     - R
+     - 0
+     - jobs completed since the fabric reset, bits 15:0, wrapping
+   * - 0x2C
+     - ``ID``
+     - R
+     - 0x4D545501
+     - identification
+
+``ahb_irq`` is the registered OR of ``EVENTS & IRQ_ENABLE``; it follows a
+change of either register one ``fabric_clk`` cycle after the write's data
+phase. An event that is set in the same cycle as a write of 1 clears it
+stays set.
+
+Descriptor queue and jobs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds two descriptors. A ``SUBMIT`` write while two descriptors
+are queued is dropped and sets ``DROPPED``. The staging registers 0x00 to
+0x14 can be written at any time, also while a job runs; ``SUBMIT`` copies
+them. The core takes the oldest queued descriptor once it is idle.
+``STATUS`` bit 3 is set from the cycle in which the core's acknowledgement
+of a descriptor reaches the fabric domain until that job's outcome does; a
+descriptor leaves the queue at the same moment.
+
+The core checks every descriptor before it issues any request. A
+descriptor is refused, with ``REFUSED`` and no memory traffic, when either
+base has a nonzero bit in 5:0, when the run length is 0 or not a multiple
+of 8, or when the run count is 0 or more than 64. Otherwise run ``r``
+(0 to run count - 1) starts at byte ``src_base + 8 x run_length x r`` and
+is merged by leaf ``r mod 8`` of tile ``r / 8``; tile ``t`` writes its
+merged run from ``dst_base + 64 x run_length x t``. Each run must already
+be sorted. When every tile has written its last beat and had it accepted,
+the job is done: ``DONE`` is set and ``DONE_COUNT`` counts up. Addresses
+wrap at 2^40.
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low. Each is
+synchronized inside the design to its own clock. The table gives the
+minimum length of each and its effect when it is asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles, and 16 ``fabric_clk`` cycles
+     - aborts the running job; clears the tiles, the page state, the
+       channel handshakes and the core side of the descriptor and outcome
+       handshakes; keeps the descriptor queue
+   * - ``fabric_rst_n``
+     - 16 ``fabric_clk`` cycles, and 32 ``core_clk`` cycles
+     - clears the queue, ``STATUS``, ``EVENTS``, ``IRQ_ENABLE``,
+       ``DONE_COUNT`` and the staging registers; a running job finishes and
+       its outcome is not reported
+
+From the first ``core_clk`` rising edge after ``core_rst_n`` falls until
+reset ends, ``rd_req_valid``, ``rd_ret_ready`` and ``wr_valid`` are low. A
+request or write that was not accepted is abandoned. After the core reset
+ends, ``rd_ret_ready`` is high and every return that arrives within the
+next 512 ``core_clk`` cycles is accepted and dropped, because returns of the
+aborted job may still be in flight; no request is issued in that window.
+After it, a queued descriptor starts as usual.
+
+While ``fabric_rst_n`` is low, the AHB-Lite slave takes no transfer.
+An access in the first ``fabric_clk`` cycle after reset ends is taken
+normally.
+
+Outcomes at the crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor crosses from the fabric domain to the core with a four-phase
+request and acknowledge, and the job's outcome crosses back the same way.
+The data registers on both sides have no reset, so a descriptor is never
+taken cleared or mixed. A reset that meets a transfer has these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset before the core's acknowledgement reaches the fabric domain
+     - the descriptor stays at the head of the queue and starts after the
+       reset; no event is set for it
+   * - core reset after the acknowledgement reached the fabric domain, before
+       the outcome did
+     - ``ABORTED`` is set and the descriptor has left the queue
+   * - core reset after the outcome reached the fabric domain
+     - the outcome stands; no ``ABORTED``
+   * - fabric reset at any point of a descriptor transfer
+     - the core either takes the whole descriptor and runs it, or does not
+       take it; its outcome is not reported
+   * - fabric reset while an outcome is reported
+     - the outcome is lost; the core finishes the handshake and can take
+       the next descriptor
+   * - both resets together
+     - both domains start empty; no event is set
+
+So exactly one of ``DONE``, ``REFUSED`` and ``ABORTED`` is set for every
+descriptor that leaves the queue, unless a fabric reset intervenes, and a
+job is never run twice to completion.
+
+Tile ports
+----------
+
+The tile ``mtu_tile`` has one clock, ``clk``, and a synchronous active-low
+reset ``rst_n``. ``LEAVES`` is 8, so there are ``LEAVES / 2`` = 4 leaf
+pairs, one per SRAM of the top. Every tile port is registered inside the
+tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - edge
+     - description
+   * - ``clk``
+     - 1
+     - in
+     - south
+     - clock
+   * - ``rst_n``
+     - 1
+     - in
+     - south
+     - synchronous reset, active low, held at least 4 cycles
+   * - ``scan_in``, ``scan_out``
+     - 4, 4
+     - in, out
+     - south
+     - scan chain ends
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - south
+     - scan shift enable, test mode
+   * - ``leaf_valid``
+     - 4
+     - in
+     - west
+     - a transfer on leaf pair ``p``
+   * - ``leaf_sel``
+     - 4
+     - in
+     - west
+     - the leaf of the pair: leaf ``2p + leaf_sel[p]``
+   * - ``leaf_eor``
+     - 4
+     - in
+     - west
+     - the transfer is the leaf's end-of-run token; ``leaf_data`` is ignored
+   * - ``leaf_data``
+     - 4 x 64
+     - in
+     - west
+     - one record per pair
+   * - ``leaf_credit``
+     - 8
+     - out
+     - west
+     - a one-cycle pulse returns one entry of leaf ``l``'s FIFO
+   * - ``out_valid``, ``out_ready``
+     - 1, 1
+     - out, in
+     - east
+     - output handshake
+   * - ``out_count``
+     - 3
+     - out
+     - east
+     - records in the beat, 0 to 4, records 0 to count - 1
+   * - ``out_eor``
+     - 1
+     - out
+     - east
+     - this beat ends the tile's merged run
+   * - ``out_data``
+     - 256
+     - out
+     - east
+     - four records, sorted
+
+Leaf port protocol
+~~~~~~~~~~~~~~~~~~
+
+Each leaf has an 8-entry FIFO and the sender holds 8 credits for it after
+reset. A transfer (record or token) uses one credit. The tile returns one
+credit for each record that its leaf node takes, and one for the token when
+the leaf node closes the run. A sender must never transfer to a leaf
+without a credit. There is no ready signal.
+
+Each run is sent in order and closed by exactly one token. A leaf without a
+run sends only its token. A new job's records can follow the token at once.
+
+Output protocol
+~~~~~~~~~~~~~~~
+
+Each beat holds 4 records, except the one with ``out_eor`` set, which holds
+0 to 4. The beats of one job, taken in order, form the merged run of the
+tile's 8 runs: keys non-decreasing within and across beats. Exactly one beat
+per job has ``out_eor`` set; it is the last beat of that job.
+
+Latency: a token or record that finds every node on its path ready leaves
+on ``out_data`` 11 cycles after it was sampled at the leaf port, and never
+more than 12. Measured with empty runs (tokens only), the end beat with
+count 0 appears 11 cycles after the last token is sampled.
+
+Throughput: the tile emits up to 4 records per cycle and sustains at least 3
+over a merge of 8 random-key runs of 512 records, when its leaves are fed
+from the top's page buffers at the read round trip of 48 cycles.

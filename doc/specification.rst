@@ -1,0 +1,349 @@
+Hexham-MTU specification
+========================
+
+Hexham-MTU merges sorted runs of 64-bit records for one HBM stack. A job
+names up to 64 sorted runs in memory, all of one length. Eight merge tiles
+each merge eight of the runs into one sorted output run and write it back,
+so a job turns 64 runs into 8 runs that are eight times as long. The
+engine is built in ASAP7 at 0.8 GHz as two sign-off levels: ``mtu_tile``,
+hardened once and placed eight times, and ``mtu_top``, which holds the
+tiles, 32 page-buffer SRAMs and the fill, drain, page tracking and host
+interface logic.
+
+The ports, registers, protocols, reset outcomes and latency promised to
+the outside are in the Hexham-MTU interface document. This document
+describes how the design meets them. The customer's requirements
+(Hexham-MTU requirements) and the architecture plan (Hexham-MTU
+architecture plan) are the sources of every limit quoted here.
+
+Data flow
+---------
+
+The engine has four channels. Channel ``c`` serves tiles ``2c`` and
+``2c+1`` on both the read and the write side, and with its two tiles and
+eight SRAMs it forms clock group ``c``, which shares one shift clock in test
+mode. Run ``r`` of a job is merged by leaf ``r mod 8`` of tile ``r / 8``,
+so it belongs to channel ``r / 16``, and within the channel to leaf
+``r mod 16`` and SRAM ``(r mod 16) / 2``.
+
+1. The page tracker of the channel requests 64-byte beats of each run on
+   the channel's read request port.
+2. Returns land in the fill unit, which stages each beat and writes its
+   eight records into the page buffer of its leaf, one record per cycle.
+3. The leaf feed of each SRAM reads records out in order and sends them to
+   its tile under credit.
+4. The tile merges its eight runs and hands up to four records per cycle to
+   the drain.
+5. The drain packs two tile beats into one 512-bit write beat.
+
+Tile
+----
+
+The tile is a tapered merge tree with ``LEAVES`` = 8 leaves: four leaf
+nodes of width 1, two middle nodes of width 2 and a root of width 4. Leaves
+come in pairs, one pair per SRAM of the top, and one leaf port serves each
+pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - function
+   * - ``mtu_leaf_port``
+     - 4
+     - input register of one leaf pair, steers each record or token into
+       its leaf's 8-entry FIFO, returns credits
+   * - ``mtu_merge_node``
+     - 4 + 2 + 1
+     - lane FIFOs, one-cycle dequeue decision, head registers, half-merger
+   * - ``mtu_half_merger``
+     - 7
+     - bitonic half-merger of the node's W winners, log2(W) stages
+   * - ``mtu_tile_out``
+     - 1
+     - output register and 2-entry skid buffer, record count, end flag
+   * - ``mtu_clock_gate``
+     - per FIFO bank
+     - ICG wrapper with a test enable
+
+Merge node
+~~~~~~~~~~
+
+A node of width W merges two sorted inputs, A and B, and emits up to W
+records per cycle in sorted order. Each input has W lane FIFOs of 4
+entries. Records arrive in order from the child node and are written
+round-robin at a rotating write pointer, so position ``j`` of the input's
+head window is lane ``(read pointer + j) mod W``.
+
+Each cycle the node compares position ``i`` of A with position ``W-1-i``
+of B on the 33-bit key (end flag above the 32-bit key). Because A rises
+with ``i`` and B falls, the results form a step: A wins positions 0 to
+``k-1`` and B wins the rest. The node pops ``k`` records from A and
+``W-k`` from B. The W winners, ``min(A[i], B[W-1-i])``, form a bitonic
+sequence, which the half-merger sorts. Ties go to A. For example at W = 4
+with A = 3, 5, 8, 9 and B = 4, 6, 7, 10, the comparisons 3:10, 5:7, 8:6 and
+9:4 give ``k`` = 2, so 3, 5, 4 and 6 leave, sorted as 3, 4, 5, 6.
+
+The decision fires when every head position of both inputs is ready and
+the parent has room for the chunk and everything already in flight.
+
+End of a run
+~~~~~~~~~~~~
+
+Every run is closed by a token that sorts above every key. A token reaches
+only one lane of a wide input, and the node must still be able to take
+records from the other input and the records ahead of the token. The rule
+is:
+
+* An input is ended once its token is in its head window. The token's
+  position and the empty positions behind it read as tokens. Records ahead
+  of the token, in whatever lane, are compared and popped as usual.
+* The normal decision never pops a token.
+* When both inputs are ended and the records ahead of both tokens number W
+  or fewer, the node emits one end chunk with those records (0 to W of
+  them) and the end flag, drops both tokens, clears both ended states and
+  resets all lane pointers, so the next job starts aligned.
+* In the parent, an end chunk becomes its records followed by one token.
+  At the root, the end chunk becomes the output beat with ``out_eor``.
+
+For example, if root input A ends with 10, 20, 21, 22 and its token, and B
+holds 11, 12, 13, 30, 31, 32, 33, the root first emits 10, 11, 12, 13. The
+token of A is then at the head of lane 0 but in window position 3, behind
+20, 21 and 22, so the root next emits 20, 21, 22, 30.
+
+The leaf FIFO of a leaf is the input FIFO of its leaf node. The tile
+returns one credit per record that the leaf node takes and one for the
+token when the leaf node closes the run. Without the second, each job
+would leave the sender one credit short and the ninth job without a reset
+would hang.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - leaf port input register
+     - 1
+   * - per tree level: lane FIFO write, dequeue decision, half-merger and
+       output register
+     - 3
+   * - tile output register
+     - 1
+
+At 8 leaves the tree has three levels, so the latency is 1 + 3 x 3 + 1 =
+11 cycles of the 12 allowed. Each added level adds three, so 16 leaves give
+14 of 15.
+
+The critical path is the root's decision: head registers, four 33-bit
+compares, the pop count and the next-head select into the 8 x 65 head
+register inputs, inside 1.25 ns at the slow corner with scan flops, clock
+gates, 5% OCV and 38 ps of setup uncertainty. The decision works on
+registered lane heads with a one-hot pop, and the select drivers are
+duplicated where the fan-out needs it. No cycle is added to the latency
+budget to close it.
+
+Throughput
+~~~~~~~~~~
+
+The root emits four records per cycle when both of its inputs have four
+ready. Each middle node feeds two per cycle and each leaf node one. With
+random keys the root takes on average two records per cycle from each
+side, so the lane FIFOs and the room signals must absorb the swings. The
+tile's target is at least three records per cycle over eight random-key
+runs of 512 records.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - count
+     - function
+   * - ``mtu_ahb_regs``
+     - 1
+     - AHB-Lite slave on ``fabric_clk``: staging registers, two-entry
+       descriptor queue, events, interrupt, fabric side of the handshakes
+   * - ``mtu_job_ctrl``
+     - 1
+     - core side of the handshakes, descriptor check, job start, collection
+       of tile completion
+   * - ``mtu_page_tracker``
+     - 4
+     - run position and page state of the channel's 16 leaves, read
+       requests in the SRAM slots, outstanding tag queue
+   * - ``mtu_fill``
+     - 4
+     - read-return input and skid registers, tag check, one 8-record
+       staging buffer per SRAM, beat-valid bits
+   * - ``mtu_page_ram``
+     - 32
+     - wrapper of ``fakeregfile_128x64``, write mask tied to all ones
+   * - ``mtu_leaf_feed``
+     - 32
+     - chooses one leaf of its pair each cycle by credit and data, page
+       read pointers, end token, drives the tile's leaf port
+   * - ``mtu_drain``
+     - 4
+     - pairs the channel's tile beats into write beats, round-robin over
+       its two tiles, address counters, tile completion
+   * - ``mtu_clock_mux``
+     - 5
+     - clock select of groups 0 to 3 and of the fabric domain
+   * - ``mtu_reset_sync``
+     - 2
+     - reset synchronizers of ``core_clk`` and ``fabric_clk``
+   * - ``mtu_sync``
+     - as needed
+     - two-flop synchronizers
+
+Page buffers
+~~~~~~~~~~~~
+
+Each SRAM holds 128 records of 64 bits: two pages of 32 records for each of
+its two leaves. The address is ``{leaf of pair, page, record}`` with 1, 1
+and 5 bits. A page is four beats of eight records. The SRAM's write port
+belongs to the fill unit and its read port to the leaf feed, so a record
+can be read in the cycle after it was written.
+
+Requests
+~~~~~~~~
+
+The page tracker keeps, for each of its 16 leaves, the address of the next
+beat of the run, the beats still to fetch and the state of the leaf's two
+pages (free, filling or full). When a page is free and the run has beats
+left, the tracker requests them one beat per slot of the leaf's SRAM, at
+most four beats, fewer on the run's last page. SRAM ``s`` of the channel
+may present a new request only in cycles where the free-running slot count
+modulo 8 is ``s``. Of the two leaves of an SRAM, the one whose pages are
+emptier goes first, and leaf 0 of the pair wins a tie. A request that is
+not accepted stays valid into the following cycles until it is. The tag is
+``{leaf (4 bits), page, beat (2 bits)}``. Accepted tags enter the channel's
+outstanding queue of 64 entries, and no request is presented while it is
+full.
+
+Because the slots keep one SRAM's requests eight cycles apart and the
+memory returns in order after a fixed delay, two beats for one SRAM also
+arrive at least eight cycles apart, and a beat never waits for its staging
+buffer. With variable latency or stalled requests they can arrive closer,
+and the fill unit then lowers ``rd_ret_ready``.
+
+Fill
+~~~~
+
+A return is taken into the input register, checked against the head of
+the outstanding queue, and passed to the staging buffer of its SRAM, which
+writes one record per cycle into the SRAM over the next eight cycles. A
+beat whose staging buffer is still busy waits in the input register;
+``rd_ret_ready``, which is registered, falls in the next cycle, and the one
+beat that can arrive in that cycle waits in a skid register. When a beat's
+eighth record is written, the beat's valid bit is set; the page buffer has
+one valid bit per beat slot (16 per SRAM).
+
+A return with the wrong tag is taken and dropped, and the channel raises
+its sticky tag error. After a core reset the fill takes and drops every
+return for 512 cycles, the longest return latency that the interface
+allows, and only then may the tracker request. This keeps returns of an
+aborted job out of the next job's pages.
+
+Leaf feed
+~~~~~~~~~
+
+The feed of an SRAM keeps for each of its two leaves a credit count (8
+after reset), its read position and whether the run has ended. Each cycle
+it reads one record for a leaf that has a credit and whose next record's
+beat is valid; if both can go, the leaf with more credits goes, and leaf 0
+wins a tie. Once a page has been read to its end, the page is freed and
+its beat-valid bits cleared. After the run's last record the feed sends the
+leaf's token, which also takes a credit. A leaf with no run in the job
+sends only its token. The record read in one cycle leaves the SRAM in the
+next, where it drives ``leaf_data`` of the tile directly, together with the
+registered ``leaf_valid``, ``leaf_sel`` and ``leaf_eor``.
+
+Drain
+~~~~~
+
+The drain of a channel takes beats from its two tiles, round-robin among
+those with a beat ready, and collects each tile's beats in a pair
+register. Two consecutive beats of one tile form a write beat of eight
+records; an end beat closes the write beat early, with the mask of the
+records that it holds. An end beat with no records and no waiting first
+half writes nothing. A tile is complete when its end beat has reached the
+drain and every write beat it caused has been accepted. The write address
+of tile ``t`` starts at ``dst_base + 64 x run_length x t`` and advances by
+64 per beat.
+
+Job control
+~~~~~~~~~~~
+
+The core side takes a descriptor when it is idle, the previous outcome has
+been handed over and every channel is out of its drain window. It checks
+the descriptor as the interface document states. A refused descriptor is
+answered with the outcome "refused" and causes no memory traffic. An
+accepted one starts all four channels in the same cycle with the
+descriptor's fields, which stay unchanged until the job ends. The job is
+done when all eight tiles are complete, and the outcome "done" is handed
+to the fabric domain.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric and core domains exchange the descriptor and the job outcome
+by four-phase request and acknowledge, each control bit through a
+two-flop ``mtu_sync``. The descriptor is held in the queue's head entry
+while the request is high and captured by the core into a register without
+reset. The fabric side also watches the core's reset through a
+synchronized "core alive" bit: when it falls, the fabric side withdraws a
+pending request and, if a job was running, sets ``ABORTED``. The channels'
+tag errors reach the fabric domain through a two-flop synchronizer. Each
+crossing path is bounded by a maximum delay of one core period.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
+released synchronously by ``mtu_reset_sync``, whose two flops are the only
+non-scan flops. Every other flop uses a synchronous reset, because ASAP7's
+scan flops have none. In test mode the reset port drives the reset
+directly. The minimum lengths of the interface document follow from the
+longest chain that a reset must clear: the core reset must outlast the
+fabric side's view of "core alive" (two to three fabric cycles), the
+withdrawal of the request and its arrival back in the core (two to three
+core cycles), which is about 12 core cycles; we ask for 32, and in fabric
+cycles for 16. The fabric reset is sized the same way against the core's
+acknowledge.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - ``core_clk`` 1.25 ns on port ``core_clk``, ``fabric_clk`` 2.5 ns on
+       port ``fabric_clk``, asynchronous
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``shift_clk0`` to ``shift_clk3``, 5 ns on ports ``scan_clk0`` to
+       ``scan_clk3``, rising at 0, 1.25, 2.5 and 3.75 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``capture``
+     - ``capture_clk``, 5 ns on all four ``scan_clk`` ports, aligned
+     - ``test_mode`` 1, ``scan_en`` 0
+
+At the tile level the clock port is ``clk`` and the clocks are
+``core_clk``, ``shift_clk`` and ``capture_clk``. Setup uncertainty is 38
+ps on ``core_clk`` and hold uncertainty 8 ps on every clock.
+
+Each group has one ``mtu_clock_mux`` that selects ``core_clk`` or its
+``scan_clk`` by ``test_mode``. Its tree clocks the group's two tiles, its
+eight SRAMs and its top logic. The fabric domain and the job control are
+clocked from group 0's scan clock in test mode.
