@@ -194,8 +194,11 @@ held, and the tiles behind it stall; no record is dropped.
 AHB-Lite slave
 --------------
 
-The slave has no wait states: ``ahb_hreadyout`` is always 1 and
-``ahb_hresp`` is always OKAY. A transfer is taken when ``ahb_hsel``,
+The slave adds no wait states and ``ahb_hresp`` is always OKAY.
+``ahb_hreadyout`` is low while the fabric domain is in reset, including the
+two ``fabric_clk`` cycles in which the reset synchronizer releases, and high
+otherwise, so an access presented right after ``fabric_rst_n`` rises is
+held on the bus until the slave can take it. A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high in its address phase. Only
 word accesses (``ahb_hsize`` = 2) are defined; other sizes are treated as
 word accesses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. The register
@@ -273,16 +276,22 @@ write to the same register returns the new value.
      - 0x4D545501
      - identification
 
-``ahb_irq`` is the registered OR of ``EVENTS & IRQ_ENABLE``; it follows a
-change of either register one ``fabric_clk`` cycle after the write's data
-phase. An event that is set in the same cycle as a write of 1 clears it
-stays set.
+A read returns the value that the register holds in the data phase, which
+includes a write in the previous data phase and an event set in the same
+cycle. ``ahb_hrdata`` keeps the last read value between reads.
+
+``ahb_irq`` is the registered OR of ``EVENTS & IRQ_ENABLE``, so it changes
+one ``fabric_clk`` edge after either register does. An event that is set in
+the same cycle as a write of 1 clears it stays set. ``TAG_ERROR`` is set
+when the core's sticky tag error rises as seen in the fabric domain; after a
+fabric reset it is set again if the core still holds the error.
 
 Descriptor queue and jobs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The queue holds two descriptors. A ``SUBMIT`` write while two descriptors
-are queued is dropped and sets ``DROPPED``. The staging registers 0x00 to
+are queued is dropped and sets ``DROPPED``, also when the core takes the
+head in the same cycle. The staging registers 0x00 to
 0x14 can be written at any time, also while a job runs; ``SUBMIT`` copies
 them. The core takes the oldest queued descriptor once it is idle.
 ``STATUS`` bit 3 is set from the cycle in which the core's acknowledgement
@@ -324,17 +333,19 @@ minimum length of each and its effect when it is asserted alone.
        ``DONE_COUNT`` and the staging registers; a running job finishes and
        its outcome is not reported
 
-From the first ``core_clk`` rising edge after ``core_rst_n`` falls until
-reset ends, ``rd_req_valid``, ``rd_ret_ready`` and ``wr_valid`` are low. A
-request or write that was not accepted is abandoned. After the core reset
-ends, ``rd_ret_ready`` is high and every return that arrives within the
-next 512 ``core_clk`` cycles is accepted and dropped, because returns of the
-aborted job may still be in flight; no request is issued in that window.
-After it, a queued descriptor starts as usual.
+From the second ``core_clk`` rising edge after ``core_rst_n`` falls until
+the third rising edge after it rises, ``rd_req_valid``, ``rd_ret_ready`` and
+``wr_valid`` are low, so a return or write offered right after the reset
+ends waits on its handshake. A request or write that was not accepted is
+abandoned. Once the core reset has ended, ``rd_ret_ready`` is high and every
+return that arrives within the next 512 ``core_clk`` cycles is accepted and
+dropped, because returns of the aborted job may still be in flight; no
+request is issued in that window. After it, a queued descriptor starts as usual.
 
-While ``fabric_rst_n`` is low, the AHB-Lite slave takes no transfer.
-An access in the first ``fabric_clk`` cycle after reset ends is taken
-normally.
+While ``fabric_rst_n`` is low, and for two ``fabric_clk`` cycles after it
+rises, ``ahb_hreadyout`` is low and the slave takes no transfer. An access
+presented in the first cycle after the reset ends completes as soon as
+``ahb_hreadyout`` rises.
 
 Outcomes at the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,8 +361,10 @@ taken cleared or mixed. A reset that meets a transfer has these outcomes:
    * - event
      - outcome
    * - core reset before the core's acknowledgement reaches the fabric domain
-     - the descriptor stays at the head of the queue and starts after the
-       reset; no event is set for it
+     - the descriptor stays at the head of the queue and starts again after
+       the reset; no event is set for it. If the core had already started
+       it, read requests of the first attempt may have been issued, but no
+       write
    * - core reset after the acknowledgement reached the fabric domain, before
        the outcome did
      - ``ABORTED`` is set and the descriptor has left the queue
@@ -365,6 +378,10 @@ taken cleared or mixed. A reset that meets a transfer has these outcomes:
        the next descriptor
    * - both resets together
      - both domains start empty; no event is set
+
+When the acknowledgement and the core's reset reach the fabric domain in the
+same cycle, the descriptor stays queued. When an outcome and the core's
+reset arrive together, the outcome is recorded and no ``ABORTED`` is set.
 
 So exactly one of ``DONE``, ``REFUSED`` and ``ABORTED`` is set for every
 descriptor that leaves the queue, unless a fabric reset intervenes, and a

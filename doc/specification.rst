@@ -62,10 +62,10 @@ pair.
      - bitonic half-merger of the node's W winners, log2(W) stages
    * - ``mtu_tile_out``
      - 1
-     - output register and 2-entry skid buffer, record count, end flag
+     - output register and 3-entry skid buffer, record count, end flag
    * - ``mtu_clock_gate``
      - per FIFO bank
-     - ICG wrapper with a test enable
+     - ICG wrapper; its test enable is ``scan_en``
 
 Merge node
 ~~~~~~~~~~
@@ -102,8 +102,9 @@ is:
 * The normal decision never pops a token.
 * When both inputs are ended and the records ahead of both tokens number W
   or fewer, the node emits one end chunk with those records (0 to W of
-  them) and the end flag, drops both tokens, clears both ended states and
-  resets all lane pointers, so the next job starts aligned.
+  them) and the end flag, drops both tokens and clears both ended states.
+  The read pointers step past the tokens, so records of the next job that
+  already wait behind a token keep their order.
 * In the parent, an end chunk becomes its records followed by one token.
   At the root, the end chunk becomes the output beat with ``out_eor``.
 
@@ -138,13 +139,22 @@ At 8 leaves the tree has three levels, so the latency is 1 + 3 x 3 + 1 =
 11 cycles of the 12 allowed. Each added level adds three, so 16 leaves give
 14 of 15.
 
-The critical path is the root's decision: head registers, four 33-bit
+The critical path is the root's decision: head registers, the key
 compares, the pop count and the next-head select into the 8 x 65 head
 register inputs, inside 1.25 ns at the slow corner with scan flops, clock
-gates, 5% OCV and 38 ps of setup uncertainty. The decision works on
-registered lane heads with a one-hot pop, and the select drivers are
-duplicated where the fan-out needs it. No cycle is added to the latency
-budget to close it.
+gates, 5% OCV and 38 ps of setup uncertainty. To close it, the root
+compares every lane head of A with every lane head of B on the 32-bit key,
+in parallel, and picks each lane's partner from the sum of the two read
+pointers, so no rotation stands in front of the compares. The end flags
+act as masks on the results. The half-merger computes its second stage's
+compares in parallel with the first. The pop is one-hot per lane. No cycle
+is added to the latency budget to close the path.
+
+Each lane of a node input is a head register and three tail entries, and
+each tail entry is one clock-gated bank. The tile's output unit holds three
+beats besides its output register, because a root beat holds its room
+credit for four cycles; with two, the tile peaked at three records per
+cycle.
 
 Throughput
 ~~~~~~~~~~
