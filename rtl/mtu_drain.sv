@@ -1,0 +1,331 @@
+// Drain of one channel: packs the output beats of its two tiles into write
+// beats.
+//
+// Each tile's first beat of a pair waits in the tile's half register, and the
+// second completes the write beat on arrival. One tile per cycle may complete
+// a beat, alternating when both want to, and only while the write register
+// or the spare register behind it is certain to be free. The tiles' ready
+// therefore never depends on wr_ready, which only enables the two registers.
+
+module mtu_drain #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Job
+  input  logic         job_start,
+  // Bits 5:0 of the base are zero in a checked job.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [39:0]  job_dst_base,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [23:0]  job_run_length,
+  output logic         idle,
+  output logic [1:0]   tile_done,
+
+  // Write channel
+  output logic         wr_valid,
+  input  logic         wr_ready,
+  output logic [39:0]  wr_addr,
+  output logic [7:0]   wr_mask,
+  output logic [511:0] wr_data,
+
+  // Tile outputs
+  input  logic [1:0]   tile_out_valid,
+  output logic [1:0]   tile_out_ready,
+  input  logic [5:0]   tile_out_count,
+  input  logic [1:0]   tile_out_eor,
+  input  logic [511:0] tile_out_data
+);
+
+  logic [1:0]   want;
+  logic [1:0]   grant;
+  logic [511:0] write_beat [2];
+  logic [7:0]   write_mask [2];
+  logic [33:0]  write_address [2];
+  logic [1:0]   held;
+  logic [1:0]   complete;
+
+  // Start offsets are added one bit of the tile number at a time, in the
+  // three cycles after job_start, from a local copy of the run length.
+  logic [2:0]  start_step;
+  logic [23:0] run_length;
+
+  always_ff @(posedge clk) begin
+    run_length <= job_run_length;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_step <= '0;
+    end else begin
+      start_step <= {start_step[1:0], job_start};
+    end
+  end
+
+  // Grant of one completed beat per cycle
+  logic spare_valid;
+  logic room;
+  logic turn;
+
+  assign room = ~spare_valid | ~wr_valid;
+  assign grant[0] = room & want[0] & (~want[1] | ~turn);
+  assign grant[1] = room & want[1] & (~want[0] | turn);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+    end else if (grant[0]) begin
+      turn <= 1'b1;
+    end else if (grant[1]) begin
+      turn <= 1'b0;
+    end
+  end
+
+  // Tiles
+  for (genvar i = 0; i < 2; i++) begin : tile
+    localparam logic [2:0] TILE = 3'(2 * CHANNEL + i);
+
+    logic         valid;
+    logic         eor;
+    logic [2:0]   count;
+    logic [255:0] data;
+    logic         take;
+    logic         half_valid;
+    logic         half_alone;
+    logic [2:0]   half_count;
+    logic [255:0] half_data;
+    logic         half_load;
+    logic         half_clk;
+    logic         end_seen;
+    logic [33:0]  address;
+    logic [33:0]  step;
+    logic         starting;
+    logic [3:0]   last_mask;
+    logic [3:0]   alone_mask;
+
+    assign valid = tile_out_valid[i];
+    assign eor = tile_out_eor[i];
+    assign count = tile_out_count[3*i +: 3];
+    assign data = tile_out_data[256*i +: 256];
+
+    // A lone end beat waits in the half register and is written alone in
+    // the next cycle; the tile sends nothing behind it.
+    assign want[i] = half_valid & (half_alone | valid);
+
+    // Ready follows both tiles' valid within the cycle, so a path runs from
+    // one tile's output register through the grant into the other tile.
+    assign tile_out_ready[i] = ~half_valid | grant[i];
+    assign take = valid & tile_out_ready[i];
+    assign half_load = take & ~half_valid & (~eor | (count != 3'd0));
+
+    mtu_clock_gate half_gate (
+      .clk         (clk),
+      .enable      (half_load),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      half_data <= data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        half_valid <= 1'b0;
+        half_alone <= 1'b0;
+      end else if (half_load) begin
+        half_valid <= 1'b1;
+        half_alone <= eor;
+      end else if (grant[i]) begin
+        half_valid <= 1'b0;
+        half_alone <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (half_load) begin
+        half_count <= count;
+      end
+    end
+
+    // Write beat of this tile
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        last_mask[k] = count > 3'(k);
+        alone_mask[k] = half_count > 3'(k);
+      end
+    end
+
+    assign write_beat[i] = {data, half_data};
+    assign write_address[i] = address;
+
+    always_comb begin
+      if (half_alone) begin
+        write_mask[i] = {4'h0, alone_mask};
+      end else if (eor) begin
+        write_mask[i] = {last_mask, 4'hF};
+      end else begin
+        write_mask[i] = 8'hFF;
+      end
+    end
+
+    // Write address
+    // The grant selects a sum formed in advance, so that the tile's valid
+    // does not ripple through the carry chain.
+    assign starting = |(start_step & TILE);
+
+    always_comb begin
+      case (start_step & TILE)
+        3'b001: step = 34'(run_length);
+        3'b010: step = 34'(run_length) << 1;
+        3'b100: step = 34'(run_length) << 2;
+        default: step = 34'd1;
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (job_start) begin
+        address <= job_dst_base[39:6];
+      end else if (starting | grant[i]) begin
+        address <= address + step;
+      end
+    end
+
+    // Completion
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        end_seen <= 1'b0;
+      end else if (take & eor) begin
+        end_seen <= 1'b1;
+      end else if (tile_done[i]) begin
+        end_seen <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tile_done[i] <= 1'b0;
+      end else begin
+        tile_done[i] <= end_seen & ~tile_done[i] & ~half_valid & ~held[i];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        complete[i] <= 1'b1;
+      end else if (job_start) begin
+        complete[i] <= 1'b0;
+      end else if (tile_done[i]) begin
+        complete[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign idle = &complete;
+
+  // Placement of the granted beat
+  // The selects are one-hot (a spare beat and a grant never meet), so each
+  // data bit is a single AND-OR.
+  logic         granted;
+  logic         source;
+  logic [511:0] new_data;
+  logic [7:0]   new_mask;
+  logic [33:0]  new_address;
+  logic         take_write;
+  logic         write_load;
+  logic         spare_load;
+
+  assign granted = |grant;
+  assign source = grant[1];
+  assign new_data = ({512{grant[0]}} & write_beat[0]) | ({512{grant[1]}} & write_beat[1]);
+  assign new_mask = ({8{grant[0]}} & write_mask[0]) | ({8{grant[1]}} & write_mask[1]);
+  assign new_address = ({34{grant[0]}} & write_address[0]) | ({34{grant[1]}} & write_address[1]);
+  assign take_write = ~wr_valid | wr_ready;
+  assign write_load = take_write & (spare_valid | granted);
+  assign spare_load = granted & wr_valid & ~wr_ready;
+
+  // Spare register
+  logic [511:0] spare_data;
+  logic [7:0]   spare_mask;
+  logic [33:0]  spare_address;
+  logic         spare_tile;
+  logic         spare_clk;
+
+  mtu_clock_gate spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= new_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_mask <= new_mask;
+      spare_address <= new_address;
+      spare_tile <= source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (spare_load) begin
+      spare_valid <= 1'b1;
+    end else if (wr_ready) begin
+      spare_valid <= 1'b0;
+    end
+  end
+
+  // Write register
+  logic [33:0] write_address_q;
+  logic        write_tile;
+  logic        write_clk;
+
+  mtu_clock_gate write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_data <= ({512{spare_valid}} & spare_data) | new_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      wr_mask <= ({8{spare_valid}} & spare_mask) | new_mask;
+      write_address_q <= ({34{spare_valid}} & spare_address) | new_address;
+      write_tile <= (spare_valid & spare_tile) | source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+    end else if (take_write) begin
+      wr_valid <= spare_valid | granted;
+    end
+  end
+
+  assign wr_addr = {write_address_q, 6'd0};
+
+  // Beats of each tile still in the write or spare register
+  for (genvar i = 0; i < 2; i++) begin : pending
+    assign held[i] = (wr_valid & (write_tile == 1'(i))) | (spare_valid & (spare_tile == 1'(i)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(spare_valid && !wr_valid));
+      assert (!(grant[0] && grant[1]));
+    end
+  end
+
+endmodule

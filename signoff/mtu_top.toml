@@ -1,0 +1,31 @@
+# Hexham-MTU engine top: sign-off configuration
+include = "signoff/mtu_top.limits.toml"
+design = "designs/mtu_top.json"
+patience = 4
+
+[files]
+synth = "build/mtu_top/results/asap7/mtu_top/base/1_2_yosys.v"
+odb = "build/mtu_top/results/asap7/mtu_top/base/6_final.odb"
+gds = "build/mtu_top/results/asap7/mtu_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtu_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mtu_top_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"

@@ -1,0 +1,1801 @@
+// Self-checking top-level testbench of mtu_top
+`timescale 1ns/1ps
+
+module mtu_top_tb;
+
+  localparam int CHANNELS = 4;
+  localparam int TILES = 8;
+  localparam int LEAVES = 8;
+  localparam int MAX_RUNS = 64;
+  localparam int LATENCY = 48;
+  localparam int DRAIN_WINDOW = 512;
+  localparam int MAX_OUTSTANDING = 64;
+  localparam longint unsigned ADDRESS_MASK = 64'hFF_FFFF_FFFF;
+
+  localparam logic [7:0] REG_SRC_LO = 8'h00;
+  localparam logic [7:0] REG_SRC_HI = 8'h04;
+  localparam logic [7:0] REG_DST_LO = 8'h08;
+  localparam logic [7:0] REG_DST_HI = 8'h0C;
+  localparam logic [7:0] REG_RUN_LENGTH = 8'h10;
+  localparam logic [7:0] REG_RUN_COUNT = 8'h14;
+  localparam logic [7:0] REG_SUBMIT = 8'h18;
+  localparam logic [7:0] REG_STATUS = 8'h1C;
+  localparam logic [7:0] REG_EVENTS = 8'h20;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h24;
+  localparam logic [7:0] REG_DONE_COUNT = 8'h28;
+  localparam logic [7:0] REG_ID = 8'h2C;
+  localparam logic [31:0] ID_VALUE = 32'h4D54_5501;
+
+  localparam logic [4:0] EV_DONE = 5'b00001;
+  localparam logic [4:0] EV_REFUSED = 5'b00010;
+  localparam logic [4:0] EV_ABORTED = 5'b00100;
+  localparam logic [4:0] EV_TAG_ERROR = 5'b01000;
+  localparam logic [4:0] EV_DROPPED = 5'b10000;
+
+  localparam int KEYS_RANDOM = 0;
+  localparam int KEYS_INTERLEAVED = 1;
+  localparam int KEYS_DUPLICATES = 2;
+  localparam int KEYS_BANDED = 3;
+  localparam int KEYS_LOADED = 4;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_FABRIC = 1;
+  localparam int RESET_BOTH = 2;
+
+  // ports
+  logic          core_clk = 1'b0;
+  logic          fabric_clk = 1'b0;
+  logic          scan_clk0 = 1'b0;
+  logic          scan_clk1 = 1'b0;
+  logic          scan_clk2 = 1'b0;
+  logic          scan_clk3 = 1'b0;
+  logic          core_rst_n = 1'b1;
+  logic          fabric_rst_n = 1'b1;
+  logic [3:0]    rd_req_valid;
+  logic [3:0]    rd_req_ready = '0;
+  logic [159:0]  rd_req_addr;
+  logic [27:0]   rd_req_tag;
+  logic [3:0]    rd_ret_valid = '0;
+  logic [3:0]    rd_ret_ready;
+  logic [27:0]   rd_ret_tag = '0;
+  logic [2047:0] rd_ret_data = '0;
+  logic [3:0]    wr_valid;
+  logic [3:0]    wr_ready = '0;
+  logic [159:0]  wr_addr;
+  logic [31:0]   wr_mask;
+  logic [2047:0] wr_data;
+  logic          ahb_hsel = 1'b0;
+  logic [31:0]   ahb_haddr = '0;
+  logic [1:0]    ahb_htrans = 2'b00;
+  logic          ahb_hwrite = 1'b0;
+  logic [2:0]    ahb_hsize = 3'd2;
+  logic [2:0]    ahb_hburst = 3'd0;
+  logic [3:0]    ahb_hprot = 4'b0011;
+  logic [31:0]   ahb_hwdata = '0;
+  logic          ahb_hready = 1'b1;
+  logic          ahb_hreadyout;
+  wire           ahb_hready_bus = ahb_hready & ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic          ahb_irq;
+  logic [31:0]   scan_in = '0;
+  logic [31:0]   scan_out;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
+
+  mtu_top dut (
+    .core_clk      (core_clk),
+    .fabric_clk    (fabric_clk),
+    .scan_clk0     (scan_clk0),
+    .scan_clk1     (scan_clk1),
+    .scan_clk2     (scan_clk2),
+    .scan_clk3     (scan_clk3),
+    .core_rst_n    (core_rst_n),
+    .fabric_rst_n  (fabric_rst_n),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_addr   (rd_req_addr),
+    .rd_req_tag    (rd_req_tag),
+    .rd_ret_valid  (rd_ret_valid),
+    .rd_ret_ready  (rd_ret_ready),
+    .rd_ret_tag    (rd_ret_tag),
+    .rd_ret_data   (rd_ret_data),
+    .wr_valid      (wr_valid),
+    .wr_ready      (wr_ready),
+    .wr_addr       (wr_addr),
+    .wr_mask       (wr_mask),
+    .wr_data       (wr_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready_bus),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode)
+  );
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  real    core_period = 1.25;
+  real    fabric_period = 2.5;
+  real    fabric_phase = 0.45;
+  real    fabric_stretch = 0.0;
+  longint watchdog_cycles = 200000;
+
+  // errors
+  int     error_count = 0;
+  longint first_error_cycle = 0;
+
+  // clocks and cycle counts
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+
+  // Own xorshift generator, so that every simulator draws the same numbers from a seed.
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned rand64();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_below(int limit);
+    return int'(rand64() % 64'(limit));
+  endfunction
+
+  function automatic void error(string message);
+    error_count++;
+    if (error_count == 1)
+      first_error_cycle = core_cycle;
+    if (error_count <= 20)
+      $display("ERROR at %0.2f ns, core cycle %0d, fabric cycle %0d: %s", $realtime, core_cycle, fabric_cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // memory image by record address
+  longint unsigned memory[longint unsigned];
+
+  function automatic longint unsigned record_index(longint unsigned address);
+    return (address & ADDRESS_MASK) >> 3;
+  endfunction
+
+  function automatic logic [511:0] memory_beat(logic [39:0] address);
+    logic [511:0] beat;
+    for (int j = 0; j < 8; j++) begin
+      longint unsigned index = record_index(longint'(address) + 64'(8 * j));
+      beat[64*j +: 64] = memory.exists(index) ? memory[index] : 64'hDEAD_BEEF_DEAD_BEEF;
+    end
+    return beat;
+  endfunction
+
+  // expected output of one tile
+  class tile_stream;
+    longint unsigned expect_q[$];
+    longint unsigned group_q[$];
+    int     position;
+    int     beats;
+    longint last_cycle;
+
+    function void restart();
+      position = 0;
+      beats = 0;
+      last_cycle = 0;
+      group_q.delete();
+    endfunction
+
+    function bit finished();
+      return position == expect_q.size();
+    endfunction
+  endclass
+
+  // descriptor and progress of one job
+  class job_entry;
+    int              id;
+    string           name;
+    longint unsigned src;
+    longint unsigned dst;
+    int              run_length;
+    int              run_count;
+    bit              refused;
+    tile_stream      tiles[TILES];
+    int              next_beat[MAX_RUNS];
+    bit              page[MAX_RUNS];
+    int              starts;
+    int              completions;
+    longint          start_cycle;
+    longint          complete_cycle;
+    longint          complete_fabric_cycle;
+
+    function new();
+      for (int t = 0; t < TILES; t++)
+        tiles[t] = new();
+    endfunction
+
+    function void restart();
+      for (int r = 0; r < MAX_RUNS; r++) begin
+        next_beat[r] = 0;
+        page[r] = 1'b0;
+      end
+      for (int t = 0; t < TILES; t++)
+        tiles[t].restart();
+    endfunction
+
+    function longint unsigned run_address(int run);
+      return (src + longint'(run_length) * 8 * run) & ADDRESS_MASK;
+    endfunction
+
+    function longint unsigned tile_address(int tile);
+      return (dst + longint'(run_length) * 64 * tile) & ADDRESS_MASK;
+    endfunction
+
+    function int tile_records(int tile);
+      return tiles[tile].expect_q.size();
+    endfunction
+  endclass
+
+  job_entry jobs[$];
+  job_entry pending[$];
+  job_entry current;
+  job_entry last_completed;
+  int       completed_jobs = 0;
+  bit       strict_order = 1'b1;
+
+  function automatic bit descriptor_refused(longint unsigned src, longint unsigned dst, int run_length, int run_count);
+    return (src[5:0] != 0) || (dst[5:0] != 0) || (run_length == 0) || (run_length % 8 != 0) ||
+           (run_count == 0) || (run_count > MAX_RUNS);
+  endfunction
+
+  function automatic void fill_runs(job_entry job, int mode);
+    int unsigned keys[$];
+    for (int r = 0; r < job.run_count; r++) begin
+      keys.delete();
+      for (int i = 0; i < job.run_length; i++) begin
+        case (mode)
+          KEYS_INTERLEAVED: keys.push_back(32'h100 + 32'(8 * i + r % 8));
+          KEYS_DUPLICATES: begin
+            int unsigned choices[8] = '{32'd0, 32'd1, 32'd2, 32'd3, 32'd5, 32'd8, 32'hFFFF_FFFE, 32'hFFFF_FFFF};
+            keys.push_back(choices[rand_below(8)]);
+          end
+          KEYS_BANDED: keys.push_back({3'(r % 8), 29'(rand64())});
+          default: keys.push_back(32'(rand64()));
+        endcase
+      end
+      keys.sort();
+      for (int i = 0; i < job.run_length; i++)
+        memory[record_index(job.run_address(r) + 64'(8 * i))] = {keys[i], 8'(job.id), 8'(r), 16'(i)};
+    end
+  endfunction
+
+  function automatic void build_expect(job_entry job);
+    for (int t = 0; t < TILES; t++) begin
+      job.tiles[t].expect_q.delete();
+      for (int r = LEAVES * t; r < LEAVES * (t + 1) && r < job.run_count; r++)
+        for (int i = 0; i < job.run_length; i++)
+          job.tiles[t].expect_q.push_back(memory[record_index(job.run_address(r) + 64'(8 * i))]);
+      job.tiles[t].expect_q.sort();
+    end
+  endfunction
+
+  function automatic job_entry make_job(string name, longint unsigned src, longint unsigned dst,
+                                        int run_length, int run_count, int mode);
+    job_entry job = new();
+    job.id = jobs.size();
+    job.name = name;
+    job.src = src & ADDRESS_MASK;
+    job.dst = dst & ADDRESS_MASK;
+    job.run_length = run_length;
+    job.run_count = run_count;
+    job.refused = descriptor_refused(src, dst, run_length, run_count);
+    job.restart();
+    jobs.push_back(job);
+    if (!job.refused) begin
+      if (mode != KEYS_LOADED)
+        fill_runs(job, mode);
+      build_expect(job);
+    end
+    return job;
+  endfunction
+
+  // separate source and destination per job
+  longint unsigned next_free = 64'h10_0000_0000;
+
+  function automatic longint unsigned allocate(longint unsigned bytes);
+    longint unsigned base = next_free;
+    next_free = (next_free + bytes + 64'h1000 + 64'(64 * rand_below(64))) & ~64'h3F;
+    return base;
+  endfunction
+
+  function automatic job_entry new_job(string name, int run_length, int run_count, int mode);
+    longint unsigned src = allocate(longint'(run_length) * 8 * run_count);
+    longint unsigned dst = allocate(longint'(run_length) * 64 * TILES);
+    return make_job(name, src, dst, run_length, run_count, mode);
+  endfunction
+
+  // memory model and port check state
+  typedef struct packed {
+    logic [6:0]  tag;
+    logic [39:0] address;
+    logic [63:0] due;
+  } read_entry_t;
+
+  read_entry_t  return_q[CHANNELS][$];
+  bit [127:0]   outstanding[CHANNELS];
+  int           outstanding_count[CHANNELS];
+  bit           return_shown[CHANNELS];
+  int           return_count[CHANNELS];
+  int           swap_at[CHANNELS];
+  bit           req_valid_prev[CHANNELS];
+  bit           req_taken_prev[CHANNELS];
+  logic [39:0]  req_addr_prev[CHANNELS];
+  logic [6:0]   req_tag_prev[CHANNELS];
+  bit           wr_valid_prev[CHANNELS];
+  bit           wr_taken_prev[CHANNELS];
+  logic [39:0]  wr_addr_prev[CHANNELS];
+  logic [7:0]   wr_mask_prev[CHANNELS];
+  logic [511:0] wr_data_prev[CHANNELS];
+
+  int     req_stall_percent = 0;
+  int     wr_stall_percent = 0;
+  bit     variable_latency = 1'b0;
+  bit     ret_ready_strict = 1'b1;
+  int     slot_phase = -1;
+  longint request_total = 0;
+  longint write_total = 0;
+  int     ret_ready_low_cycles = 0;
+  int     bunched_returns = 0;
+  int     last_return_sram[CHANNELS];
+  longint last_return_cycle[CHANNELS];
+
+  // reset tracking of the core domain
+  int     core_low_edges = 0;
+  bit     core_reset_acted = 1'b0;
+  longint core_release_cycle = 0;
+
+  function automatic int total_outstanding();
+    int sum = 0;
+    for (int c = 0; c < CHANNELS; c++)
+      sum += outstanding_count[c];
+    return sum;
+  endfunction
+
+  // read requests
+  function automatic void on_request(int channel, logic [39:0] address, logic [6:0] tag, longint cycle);
+    int run = 16 * channel + int'(tag[6:3]);
+    int found = -1;
+    int beat;
+    job_entry job;
+    longint unsigned expected;
+
+    if (outstanding[channel][tag])
+      error($sformatf("channel %0d: tag %02x requested while outstanding", channel, tag));
+    if (outstanding_count[channel] >= MAX_OUTSTANDING)
+      error($sformatf("channel %0d: more than %0d requests outstanding", channel, MAX_OUTSTANDING));
+    outstanding[channel][tag] = 1'b1;
+    outstanding_count[channel]++;
+    request_total++;
+    return_q[channel].push_back('{tag: tag, address: address,
+                                  due: 64'(cycle + (variable_latency ? pick_latency() : LATENCY))});
+
+    if (current == null) begin
+      for (int i = 0; i < pending.size() && found < 0; i++)
+        if (run < pending[i].run_count && 64'(address) == pending[i].run_address(run))
+          found = i;
+      if (found < 0) begin
+        error($sformatf("channel %0d: read request %010x tag %02x with no job to serve", channel, address, tag));
+        return;
+      end
+      if (found > 0 && strict_order)
+        error($sformatf("job %s started ahead of job %s", pending[found].name, pending[0].name));
+      current = pending[found];
+      for (int i = 0; i <= found; i++)
+        void'(pending.pop_front());
+      current.restart();
+      current.starts++;
+      current.start_cycle = cycle;
+    end
+
+    job = current;
+    if (run >= job.run_count) begin
+      error($sformatf("channel %0d: request for leaf %0d of job %s, which has no run", channel, tag[6:3], job.name));
+      return;
+    end
+    beat = job.next_beat[run];
+    if (beat >= job.run_length / 8) begin
+      error($sformatf("channel %0d: request %010x past the end of run %0d", channel, address, run));
+      return;
+    end
+    expected = (job.run_address(run) + 64'(64 * beat)) & ADDRESS_MASK;
+    if (64'(address) != expected)
+      error($sformatf("channel %0d: run %0d beat %0d requested at %010x, expected %010x", channel, run, beat, address, expected));
+    if (int'(tag[1:0]) != beat % 4)
+      error($sformatf("channel %0d: run %0d beat %0d has tag beat %0d", channel, run, beat, tag[1:0]));
+    if (beat % 4 == 0) begin
+      if (beat > 0 && tag[2] == job.page[run])
+        error($sformatf("channel %0d: run %0d beat %0d reuses the page of the previous beats", channel, run, beat));
+      job.page[run] = tag[2];
+    end else if (tag[2] != job.page[run]) begin
+      error($sformatf("channel %0d: run %0d beat %0d changes page inside a page", channel, run, beat));
+    end
+    job.next_beat[run]++;
+  endfunction
+
+  function automatic longint pick_latency();
+    int draw = rand_below(100);
+    if (draw < 8)
+      return longint'(LATENCY + 60 + rand_below(120));
+    if (draw < 40)
+      return longint'(LATENCY + rand_below(24));
+    return longint'(LATENCY);
+  endfunction
+
+  // output records, compared order-free among equal keys
+  function automatic void check_record(job_entry job, int tile, longint unsigned value);
+    tile_stream stream = job.tiles[tile];
+    int position = stream.position;
+    int size = stream.expect_q.size();
+    if (position >= size) begin
+      error($sformatf("job %s tile %0d: record %016x beyond the %0d expected", job.name, tile, value, size));
+      return;
+    end
+    if (value[63:32] != stream.expect_q[position][63:32])
+      error($sformatf("job %s tile %0d record %0d: key %08x, expected %08x", job.name, tile, position,
+                      value[63:32], stream.expect_q[position][63:32]));
+    stream.group_q.push_back(value);
+    if (position + 1 == size || stream.expect_q[position + 1][63:32] != stream.expect_q[position][63:32]) begin
+      int first = position + 1 - stream.group_q.size();
+      stream.group_q.sort();
+      for (int i = 0; i < stream.group_q.size(); i++)
+        if (stream.group_q[i] != stream.expect_q[first + i]) begin
+          error($sformatf("job %s tile %0d records %0d to %0d: row IDs of key %08x differ (%016x, expected %016x)",
+                          job.name, tile, first, position, stream.expect_q[position][63:32],
+                          stream.group_q[i], stream.expect_q[first + i]));
+          break;
+        end
+      stream.group_q.delete();
+    end
+    stream.position++;
+  endfunction
+
+  // write beats
+  function automatic void on_write(int channel, logic [39:0] address, logic [7:0] mask, logic [511:0] data, longint cycle);
+    int tile = -1;
+    int remaining;
+    logic [7:0] expected_mask;
+    job_entry job = current;
+    write_total++;
+    if (job == null) begin
+      error($sformatf("channel %0d: write %010x with no job running", channel, address));
+      return;
+    end
+    for (int t = 2 * channel; t <= 2 * channel + 1; t++)
+      if (!job.tiles[t].finished() &&
+          64'(address) == ((job.tile_address(t) + 64'(64 * job.tiles[t].beats)) & ADDRESS_MASK))
+        tile = t;
+    if (tile < 0) begin
+      error($sformatf("channel %0d: write %010x mask %02x is not the next beat of job %s tile %0d or %0d",
+                      channel, address, mask, job.name, 2 * channel, 2 * channel + 1));
+      return;
+    end
+    remaining = job.tiles[tile].expect_q.size() - job.tiles[tile].position;
+    expected_mask = remaining >= 8 ? 8'hFF : 8'((1 << remaining) - 1);
+    if (mask != expected_mask)
+      error($sformatf("job %s tile %0d beat %0d: mask %02x, expected %02x", job.name, tile, job.tiles[tile].beats,
+                      mask, expected_mask));
+    for (int j = 0; j < 8; j++)
+      if (mask[j])
+        check_record(job, tile, data[64*j +: 64]);
+    job.tiles[tile].beats++;
+    if (job.tiles[tile].finished())
+      job.tiles[tile].last_cycle = cycle;
+
+    for (int t = 0; t < TILES; t++)
+      if (!job.tiles[t].finished())
+        return;
+    for (int r = 0; r < job.run_count; r++)
+      if (job.next_beat[r] != job.run_length / 8)
+        error($sformatf("job %s run %0d: %0d beats requested, expected %0d", job.name, r, job.next_beat[r],
+                        job.run_length / 8));
+    job.completions++;
+    if (job.completions > 1)
+      error($sformatf("job %s completed twice", job.name));
+    job.complete_cycle = cycle;
+    job.complete_fabric_cycle = fabric_cycle;
+    completed_jobs++;
+    last_completed = job;
+    current = null;
+  endfunction
+
+  function automatic void on_core_reset();
+    if (current != null)
+      pending.push_front(current);
+    current = null;
+    slot_phase = -1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      req_valid_prev[c] = 1'b0;
+      wr_valid_prev[c] = 1'b0;
+    end
+  endfunction
+
+  // core domain tick
+  task automatic core_tick();
+    bit checks;
+    longint since_release;
+    core_cycle++;
+
+    if (!core_rst_n) begin
+      core_low_edges++;
+      if (core_low_edges == 1)
+        on_core_reset();
+      if (core_low_edges >= 2)
+        core_reset_acted = 1'b1;
+      if (core_low_edges >= 2 && (rd_req_valid !== 4'b0 || wr_valid !== 4'b0 || rd_ret_ready !== 4'b0))
+        error($sformatf("in core reset: rd_req_valid %b wr_valid %b rd_ret_ready %b", rd_req_valid, wr_valid, rd_ret_ready));
+    end else if (core_low_edges > 0) begin
+      core_low_edges = 0;
+      core_release_cycle = core_cycle;
+    end
+
+    checks = core_reset_acted && core_rst_n;
+    since_release = core_cycle - core_release_cycle;
+    if (checks) begin
+      if (rd_req_valid != 4'b0 && since_release < DRAIN_WINDOW - 2)
+        error($sformatf("read request %0d cycles after core reset, inside the drain window", since_release));
+      if (rd_ret_ready != 4'hF && since_release >= 4 && (since_release < DRAIN_WINDOW || ret_ready_strict))
+        error($sformatf("rd_ret_ready %b %0d cycles after core reset", rd_ret_ready, since_release));
+      if (rd_ret_ready != 4'hF && since_release >= 4)
+        ret_ready_low_cycles++;
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic        valid = rd_req_valid[c];
+      logic [39:0] address = rd_req_addr[40*c +: 40];
+      logic [6:0]  tag = rd_req_tag[7*c +: 7];
+      logic        wvalid = wr_valid[c];
+      logic [39:0] waddress = wr_addr[40*c +: 40];
+      logic [7:0]  wmask = wr_mask[8*c +: 8];
+      logic [511:0] wdata = wr_data[512*c +: 512];
+      bit          fresh;
+      bit          show;
+
+      // read request: stability, slot, acceptance
+      if (checks && req_valid_prev[c] && !req_taken_prev[c]) begin
+        if (!valid)
+          error($sformatf("channel %0d: rd_req_valid fell before the request was accepted", c));
+        else if (address != req_addr_prev[c] || tag != req_tag_prev[c])
+          error($sformatf("channel %0d: request changed from %010x/%02x to %010x/%02x while waiting", c,
+                          req_addr_prev[c], req_tag_prev[c], address, tag));
+      end
+      fresh = valid && (!req_valid_prev[c] || req_taken_prev[c]);
+      if (checks && fresh) begin
+        int sram = int'(tag[6:4]);
+        if (slot_phase < 0)
+          slot_phase = int'((core_cycle - longint'(sram)) & 7);
+        else if (int'((core_cycle - longint'(slot_phase)) & 7) != sram)
+          error($sformatf("channel %0d: SRAM %0d presented a request outside its slot", c, sram));
+      end
+      rd_req_ready[c] = checks && !(req_stall_percent > 0 && rand_below(100) < req_stall_percent);
+      req_taken_prev[c] = checks && valid && rd_req_ready[c];
+      if (req_taken_prev[c])
+        on_request(c, address, tag, core_cycle + 1);
+      req_valid_prev[c] = checks && valid;
+      req_addr_prev[c] = address;
+      req_tag_prev[c] = tag;
+
+      // read return: in request order, held until taken
+      show = 1'b0;
+      if (core_reset_acted && return_q[c].size() > 0) begin
+        if (!return_shown[c] && swap_at[c] == return_count[c] && return_q[c].size() > 1 &&
+            64'(core_cycle + 1) >= return_q[c][0].due) begin
+          read_entry_t first = return_q[c][0];
+          return_q[c][0] = return_q[c][1];
+          return_q[c][1] = first;
+          swap_at[c] = -1;
+          $display("channel %0d: return of tag %02x sent ahead of tag %02x", c, return_q[c][0].tag, first.tag);
+        end
+        show = return_shown[c] || 64'(core_cycle + 1) >= return_q[c][0].due;
+      end
+      rd_ret_valid[c] = show;
+      if (show && !return_shown[c]) begin
+        rd_ret_tag[7*c +: 7] = return_q[c][0].tag;
+        rd_ret_data[512*c +: 512] = memory_beat(return_q[c][0].address);
+      end
+      if (show && rd_ret_ready[c] === 1'b1) begin
+        read_entry_t head = return_q[c].pop_front();
+        if (last_return_sram[c] == int'(head.tag[6:4]) && last_return_cycle[c] == core_cycle)
+          bunched_returns++;
+        last_return_sram[c] = int'(head.tag[6:4]);
+        last_return_cycle[c] = core_cycle + 1;
+        outstanding[c][head.tag] = 1'b0;
+        outstanding_count[c]--;
+        return_count[c]++;
+        return_shown[c] = 1'b0;
+      end else begin
+        return_shown[c] = show;
+      end
+
+      // write: stability, acceptance, scoreboard
+      if (checks && wr_valid_prev[c] && !wr_taken_prev[c]) begin
+        if (!wvalid)
+          error($sformatf("channel %0d: wr_valid fell before the write was accepted", c));
+        else if (waddress != wr_addr_prev[c] || wmask != wr_mask_prev[c] || wdata != wr_data_prev[c])
+          error($sformatf("channel %0d: write beat changed while waiting (address %010x to %010x)", c,
+                          wr_addr_prev[c], waddress));
+      end
+      wr_ready[c] = checks && !(wr_stall_percent > 0 && rand_below(100) < wr_stall_percent);
+      wr_taken_prev[c] = checks && wvalid && wr_ready[c];
+      if (wr_taken_prev[c])
+        on_write(c, waddress, wmask, wdata, core_cycle + 1);
+      wr_valid_prev[c] = checks && wvalid;
+      wr_addr_prev[c] = waddress;
+      wr_mask_prev[c] = wmask;
+      wr_data_prev[c] = wdata;
+    end
+
+    if (error_count > 0 && core_cycle > first_error_cycle + 200)
+      finish_run();
+    if (core_cycle > watchdog_cycles) begin
+      error($sformatf("watchdog: run %s still going after %0d core cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+  endtask
+
+  // fabric domain tick
+  localparam int HISTORY = 8192;
+  bit     irq_history[HISTORY];
+  int     fabric_low_edges = 0;
+  bit     fabric_reset_acted = 1'b0;
+  longint fabric_release_cycle = 0;
+
+  task automatic fabric_tick();
+    fabric_cycle++;
+    irq_history[fabric_cycle % HISTORY] = ahb_irq;
+    if (!fabric_rst_n) begin
+      fabric_low_edges++;
+      if (fabric_low_edges >= 2)
+        fabric_reset_acted = 1'b1;
+    end else begin
+      if (fabric_low_edges > 0)
+        fabric_release_cycle = fabric_cycle;
+      fabric_low_edges = 0;
+      if (fabric_reset_acted && fabric_cycle - fabric_release_cycle >= 3 &&
+          (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        error($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+    if (!fabric_rst_n && fabric_low_edges >= 2 && ahb_hreadyout !== 1'b0)
+      error("ahb_hreadyout high during fabric reset");
+  endtask
+
+  function automatic bit irq_at(longint cycle);
+    return irq_history[cycle % HISTORY];
+  endfunction
+
+  function automatic longint irq_first_high(longint from, longint to);
+    for (longint k = from; k <= to; k++)
+      if (irq_history[k % HISTORY])
+        return k;
+    return -1;
+  endfunction
+
+  // AHB-Lite master: a sequence of back-to-back transfers
+  localparam int SEQ_MAX = 256;
+  int          seq_length = 0;
+  bit          seq_write[SEQ_MAX];
+  bit          seq_select[SEQ_MAX];
+  bit          seq_ready_in[SEQ_MAX];
+  logic [1:0]  seq_trans[SEQ_MAX];
+  logic [2:0]  seq_size[SEQ_MAX];
+  logic [31:0] seq_address[SEQ_MAX];
+  logic [31:0] seq_wdata[SEQ_MAX];
+  logic [31:0] seq_rdata[SEQ_MAX];
+  longint      seq_end[SEQ_MAX];
+
+  function automatic void seq_clear();
+    seq_length = 0;
+  endfunction
+
+  function automatic void seq_add(bit write, logic [31:0] address, logic [31:0] data);
+    seq_write[seq_length] = write;
+    seq_select[seq_length] = 1'b1;
+    seq_ready_in[seq_length] = 1'b1;
+    seq_trans[seq_length] = 2'b10;
+    seq_size[seq_length] = 3'd2;
+    seq_address[seq_length] = address;
+    seq_wdata[seq_length] = data;
+    seq_length++;
+  endfunction
+
+  task automatic ahb_align();
+    @(posedge fabric_clk);
+    #0.25;
+  endtask
+
+  // Called at a fabric edge plus 0.25 ns; returns at the same point of the cycle after the last data phase.
+  // A phase is repeated while the slave holds the bus with ahb_hreadyout low, as a single-slave bus does.
+  task automatic ahb_run();
+    int i = 0;
+    bit advance;
+    while (i <= seq_length) begin
+      if (i < seq_length) begin
+        ahb_hsel = seq_select[i];
+        ahb_hready = seq_ready_in[i];
+        ahb_htrans = seq_trans[i];
+        ahb_hwrite = seq_write[i];
+        ahb_hsize = seq_size[i];
+        ahb_haddr = seq_address[i];
+        ahb_hburst = 3'(rand_below(8));
+        ahb_hprot = 4'(rand_below(16));
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_hready = 1'b1;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      if (i > 0) begin
+        if (seq_write[i-1])
+          ahb_hwdata = seq_wdata[i-1];
+        seq_end[i-1] = fabric_cycle + 1;
+      end
+      #1.75;
+      advance = ahb_hreadyout === 1'b1;
+      if (advance && i > 0 && !seq_write[i-1])
+        seq_rdata[i-1] = ahb_hrdata;
+      @(posedge fabric_clk);
+      #0.25;
+      if (advance)
+        i++;
+    end
+  endtask
+
+  task automatic ahb_write(logic [7:0] offset, logic [31:0] data);
+    seq_clear();
+    seq_add(1'b1, {24'h0, offset}, data);
+    ahb_align();
+    ahb_run();
+  endtask
+
+  task automatic ahb_read(logic [7:0] offset, output logic [31:0] data);
+    seq_clear();
+    seq_add(1'b0, {24'h0, offset}, 32'h0);
+    ahb_align();
+    ahb_run();
+    data = seq_rdata[0];
+  endtask
+
+  task automatic expect_reg(logic [7:0] offset, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ahb_read(offset, value);
+    if (value !== expected)
+      error($sformatf("%s: register %02x reads %08x, expected %08x", what, offset, value, expected));
+  endtask
+
+  // waits
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #0.3;
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+    #0.25;
+  endtask
+
+  // resets, at their minimum lengths: 32 core and 16 fabric cycles
+  task automatic hold_reset_now(bit core, bit fabric);
+    longint core_start = core_cycle;
+    longint fabric_start = fabric_cycle;
+    if (core)
+      core_rst_n = 1'b0;
+    if (fabric)
+      fabric_rst_n = 1'b0;
+    while (core_cycle - core_start < 32 || fabric_cycle - fabric_start < 16)
+      core_cycles(1);
+    if (core)
+      core_rst_n = 1'b1;
+    if (fabric)
+      fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic hold_reset(bit core, bit fabric);
+    @(posedge core_clk);
+    #0.3;
+    hold_reset_now(core, fabric);
+  endtask
+
+  task automatic core_reset();
+    hold_reset(1'b1, 1'b0);
+  endtask
+
+  // Fabric reset held from a fabric edge plus 0.25 ns; the caller releases it, so that a transfer can start
+  // in the first cycle after it.
+  task automatic fabric_reset_hold();
+    longint core_start;
+    longint fabric_start;
+    ahb_align();
+    fabric_rst_n = 1'b0;
+    core_start = core_cycle;
+    fabric_start = fabric_cycle;
+    while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
+      ahb_align();
+  endtask
+
+  // The core tick records the release at the first edge after it, so wait for that edge first.
+  task automatic wait_drain_window();
+    core_cycles(1);
+    while (!core_rst_n || core_cycle - core_release_cycle < DRAIN_WINDOW + 8)
+      core_cycles(1);
+  endtask
+
+  // jobs over AHB-Lite
+  function automatic void seq_add_descriptor(longint unsigned src, longint unsigned dst, int run_length, int run_count);
+    seq_add(1'b1, {24'h0, REG_SRC_LO}, src[31:0]);
+    seq_add(1'b1, {24'h0, REG_SRC_HI}, {24'h0, src[39:32]});
+    seq_add(1'b1, {24'h0, REG_DST_LO}, dst[31:0]);
+    seq_add(1'b1, {24'h0, REG_DST_HI}, {24'h0, dst[39:32]});
+    seq_add(1'b1, {24'h0, REG_RUN_LENGTH}, 32'(run_length));
+    seq_add(1'b1, {24'h0, REG_RUN_COUNT}, 32'(run_count));
+  endfunction
+
+  longint submit_core_cycle;
+  longint submit_end_fabric = -1;
+
+  task automatic submit(job_entry job, bit dropped = 1'b0);
+    seq_clear();
+    seq_add_descriptor(job.src, job.dst, job.run_length, job.run_count);
+    seq_add(1'b1, {24'h0, REG_SUBMIT}, 32'h1);
+    ahb_align();
+    submit_end_fabric = fabric_cycle + 8;
+    ahb_run();
+    submit_core_cycle = core_cycle;
+    if (!job.refused && !dropped)
+      pending.push_back(job);
+  endtask
+
+  task automatic wait_job(job_entry job, longint limit);
+    longint start = core_cycle;
+    while (job.completions == 0) begin
+      if (core_cycle - start > limit) begin
+        error($sformatf("job %s not complete after %0d cycles", job.name, limit));
+        finish_run();
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  // outcome check and clear
+  task automatic wait_events(logic [4:0] expected, int done_count, string what, int limit = 400);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      ahb_read(REG_EVENTS, value);
+      polls++;
+    end while (value == 0 && polls < limit);
+    if (value !== {27'h0, expected})
+      error($sformatf("%s: EVENTS %08x, expected %08x", what, value, {27'h0, expected}));
+    if (value[0] && (last_completed == null || last_completed.complete_fabric_cycle > fabric_cycle))
+      error($sformatf("%s: DONE before the last write beat was accepted", what));
+    expect_reg(REG_DONE_COUNT, 32'(done_count), what);
+    ahb_write(REG_EVENTS, value);
+    expect_reg(REG_EVENTS, 32'h0, what);
+  endtask
+
+  task automatic expect_idle(string what);
+    logic [31:0] value;
+    int polls = 0;
+    do begin
+      ahb_read(REG_STATUS, value);
+      polls++;
+    end while (value != 0 && polls < 200);
+    if (value != 0)
+      error($sformatf("%s: STATUS %08x, expected idle", what, value));
+  endtask
+
+  // interrupt around a job's last write
+  task automatic check_done_irq(job_entry job, longint from, string what);
+    longint high = irq_first_high(from, job.complete_fabric_cycle);
+    if (high >= 0)
+      error($sformatf("%s: ahb_irq high in fabric cycle %0d, before the last write (cycle %0d)", what, high,
+                      job.complete_fabric_cycle));
+    while (fabric_cycle < job.complete_fabric_cycle + 24)
+      fabric_cycles(1);
+    if (irq_first_high(job.complete_fabric_cycle, job.complete_fabric_cycle + 24) < 0)
+      error($sformatf("%s: ahb_irq not raised within 24 fabric cycles of the last write", what));
+  endtask
+
+  // one job, submission to cleared outcome
+  int done_expected = 0;
+
+  task automatic run_one(job_entry job, longint limit = 20000);
+    longint from;
+    ahb_write(REG_IRQ_ENABLE, {27'h0, EV_DONE | EV_REFUSED});
+    from = fabric_cycle + 2;
+    submit(job);
+    if (job.refused) begin
+      wait_events(EV_REFUSED, done_expected, {"refused ", job.name});
+      if (irq_first_high(from, fabric_cycle) < 0)
+        error($sformatf("%s: no interrupt for REFUSED", job.name));
+    end else begin
+      wait_job(job, limit);
+      check_done_irq(job, from, job.name);
+      done_expected++;
+      wait_events(EV_DONE, done_expected, job.name);
+    end
+    fabric_cycles(1);
+    if (ahb_irq !== 1'b0)
+      error($sformatf("%s: ahb_irq still high after EVENTS was cleared", job.name));
+    expect_idle(job.name);
+  endtask
+
+  // rates
+  function automatic real tile_rate(job_entry job, int tile);
+    return real'(job.tile_records(tile)) / real'(job.tiles[tile].last_cycle - job.start_cycle);
+  endfunction
+
+  function automatic real lowest_rate(job_entry job);
+    real lowest = 1.0e9;
+    for (int t = 0; t < TILES; t++)
+      if (job.tile_records(t) > 0 && tile_rate(job, t) < lowest)
+        lowest = tile_rate(job, t);
+    return lowest;
+  endfunction
+
+  function automatic void print_rates(job_entry job);
+    for (int t = 0; t < TILES; t++)
+      $display("  tile %0d: %0d records in %0d cycles, %0.3f records per cycle", t, job.tile_records(t),
+               job.tiles[t].last_cycle - job.start_cycle, tile_rate(job, t));
+  endfunction
+
+  // tests
+
+  task automatic test_workload();
+    job_entry job = new_job("workload", 1024, 64, KEYS_INTERLEAVED);
+    real mean = 0.0;
+    run_one(job, 40000);
+    print_rates(job);
+    for (int t = 0; t < TILES; t++)
+      mean += tile_rate(job, t) / TILES;
+    $display("workload: lowest %0.3f, mean %0.3f records per cycle per tile", lowest_rate(job), mean);
+    $display("FIGURE workload_rate %0.3f", lowest_rate(job));
+    $display("FIGURE cycles %0d", job.complete_cycle - job.start_cycle);
+    $display("FIGURE workload_start_ns %0d", longint'(real'(job.start_cycle) * core_period));
+    $display("FIGURE workload_end_ns %0d", longint'(real'(job.complete_cycle) * core_period));
+  endtask
+
+  task automatic test_random_rate();
+    job_entry job = new_job("random_rate", 512, 64, KEYS_RANDOM);
+    run_one(job, 40000);
+    print_rates(job);
+    $display("FIGURE sustained_rate %0.3f", lowest_rate(job));
+    if (ret_ready_low_cycles != 0)
+      error($sformatf("rd_ret_ready fell in %0d cycles", ret_ready_low_cycles));
+  endtask
+
+  task automatic test_run_counts();
+    job_entry list[$];
+    logic [31:0] value;
+    longint from;
+    list.push_back(new_job("runs1", 8, 1, KEYS_DUPLICATES));
+    list.push_back(make_job("runs8_wrap", allocate(1024), ADDRESS_MASK + 1 - 512, 16, 8, KEYS_BANDED));
+    list.push_back(new_job("runs63", 40, 63, KEYS_RANDOM));
+    list.push_back(new_job("runs64", 8, 64, KEYS_DUPLICATES));
+    list.push_back(make_job("runs9_wrap", ADDRESS_MASK + 1 - 320, allocate(8192), 16, 9, KEYS_RANDOM));
+    list.push_back(new_job("runs17", 8, 17, KEYS_BANDED));
+
+    // back to back: the next descriptor waits in the queue while a job runs
+    ahb_write(REG_IRQ_ENABLE, {27'h0, EV_DONE});
+    from = fabric_cycle + 2;
+    submit(list[0]);
+    submit(list[1]);
+    for (int i = 0; i < list.size(); i++) begin
+      wait_job(list[i], 30000);
+      check_done_irq(list[i], from, list[i].name);
+      done_expected++;
+      do
+        ahb_read(REG_DONE_COUNT, value);
+      while (value < 32'(done_expected) && fabric_cycle < list[i].complete_fabric_cycle + 40);
+      if (value != 32'(done_expected))
+        error($sformatf("%s: DONE_COUNT %0d, expected %0d", list[i].name, value, done_expected));
+      expect_reg(REG_EVENTS, {27'h0, EV_DONE}, list[i].name);
+      ahb_write(REG_EVENTS, {27'h0, EV_DONE});
+      from = fabric_cycle + 2;
+      if (i + 2 < list.size())
+        submit(list[i + 2]);
+    end
+    expect_idle("run_counts");
+    expect_reg(REG_EVENTS, 32'h0, "run_counts");
+  endtask
+
+  task automatic test_many_jobs();
+    job_entry list[$];
+    job_entry extra;
+    logic [31:0] value;
+    int counts[12] = '{64, 17, 1, 40, 64, 8, 33, 2, 64, 15, 48, 64};
+    int lengths[12] = '{64, 8, 24, 8, 8, 32, 8, 16, 8, 16, 8, 24};
+    int submitted = 0;
+    int polls = 0;
+    for (int i = 0; i < 12; i++)
+      list.push_back(new_job($sformatf("job%0d", i), lengths[i], counts[i], i % 3 == 0 ? KEYS_DUPLICATES : KEYS_RANDOM));
+    extra = new_job("dropped", 8, 8, KEYS_RANDOM);
+
+    // the first job starts, two more fill the queue, a fourth is dropped
+    submit(list[submitted++]);
+    do begin
+      ahb_read(REG_STATUS, value);
+      polls++;
+    end while (value != 32'h8 && polls < 100);
+    submit(list[submitted++]);
+    submit(list[submitted++]);
+    expect_reg(REG_STATUS, 32'hD, "queue full");
+    submit(extra, 1'b1);
+    expect_reg(REG_EVENTS, {27'h0, EV_DROPPED}, "submit while full");
+    expect_reg(REG_STATUS, 32'hD, "queue full after the drop");
+    ahb_write(REG_EVENTS, {27'h0, EV_DROPPED});
+    if (list[0].completions != 0)
+      error("the first job ended before the queue was checked full");
+
+    // refill the queue whenever a descriptor leaves it
+    for (int i = 0; i < list.size(); i++) begin
+      wait_job(list[i], 20000);
+      if (submitted < list.size()) begin
+        do
+          ahb_read(REG_STATUS, value);
+        while (value[2:1] == 2'd2);
+        submit(list[submitted++]);
+      end
+    end
+    done_expected = list.size();
+    expect_idle("many_jobs");
+    expect_reg(REG_EVENTS, {27'h0, EV_DONE}, "many_jobs");
+  endtask
+
+  task automatic test_refusals();
+    job_entry list[$];
+    longint writes_before;
+    longint requests_before;
+    list.push_back(new_job("length8", 8, 9, KEYS_RANDOM));
+    list.push_back(new_job("length40", 40, 16, KEYS_DUPLICATES));
+    list.push_back(make_job("length12", 64'h20_0000_0000, 64'h21_0000_0000, 12, 8, KEYS_RANDOM));
+    list.push_back(make_job("length0", 64'h20_0000_0000, 64'h21_0000_0000, 0, 8, KEYS_RANDOM));
+    list.push_back(make_job("count0", 64'h20_0000_0000, 64'h21_0000_0000, 8, 0, KEYS_RANDOM));
+    list.push_back(make_job("count65", 64'h20_0000_0000, 64'h21_0000_0000, 8, 65, KEYS_RANDOM));
+    list.push_back(make_job("src_bit3", 64'h20_0000_0008, 64'h21_0000_0000, 8, 8, KEYS_RANDOM));
+    list.push_back(make_job("src_bit0", 64'h20_0000_0001, 64'h21_0000_0000, 8, 8, KEYS_RANDOM));
+    list.push_back(make_job("dst_bit5", 64'h20_0000_0000, 64'h21_0000_0020, 8, 8, KEYS_RANDOM));
+    list.push_back(make_job("length9", 64'h20_0000_0000, 64'h21_0000_0000, 9, 8, KEYS_RANDOM));
+    list.push_back(new_job("after", 16, 24, KEYS_RANDOM));
+    foreach (list[i]) begin
+      writes_before = write_total;
+      requests_before = request_total;
+      run_one(list[i]);
+      if (list[i].refused && (write_total != writes_before || request_total != requests_before))
+        error($sformatf("refused descriptor %s caused memory traffic", list[i].name));
+    end
+  endtask
+
+  // The interrupt after a write to IRQ_ENABLE or EVENTS: the old value in the cycle after the data phase,
+  // the new value one cycle later.
+  function automatic void check_irq_edge(longint cycle, bit old_value, bit new_value, string what);
+    if (irq_at(cycle) !== old_value || irq_at(cycle + 1) !== new_value)
+      error($sformatf("%s: ahb_irq %b then %b after the write, expected %b then %b", what, irq_at(cycle),
+                      irq_at(cycle + 1), old_value, new_value));
+  endfunction
+
+  task automatic irq_write(logic [7:0] offset, logic [31:0] data, bit old_value, bit new_value, string what);
+    ahb_write(offset, data);
+    fabric_cycles(2);
+    check_irq_edge(seq_end[0], old_value, new_value, what);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] masks[6] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h00FF_FFFF, 32'h0000_00FF};
+    logic [31:0] pattern;
+    job_entry first;
+    job_entry second;
+    job_entry third;
+    job_entry refused;
+    job_entry tiny;
+    longint reset_start;
+    longint from;
+    longint stream_end;
+
+    // reset value of every offset, mapped or not
+    seq_clear();
+    for (int offset = 0; offset < 256; offset += 4)
+      seq_add(1'b0, 32'(offset), 32'h0);
+    ahb_align();
+    ahb_run();
+    for (int i = 0; i < 64; i++) begin
+      logic [31:0] expected = (i == 11) ? ID_VALUE : 32'h0;
+      if (seq_rdata[i] !== expected)
+        error($sformatf("reset value of offset %02x: %08x, expected %08x", 4 * i, seq_rdata[i], expected));
+    end
+
+    // read/write registers, each read back in the cycle after its write
+    for (int round = 0; round < 4; round++) begin
+      seq_clear();
+      for (int i = 0; i < 6; i++) begin
+        pattern = round == 0 ? 32'hFFFF_FFFF : round == 1 ? 32'h0 : 32'(rand64());
+        seq_add(1'b1, 32'(4 * i), pattern);
+        seq_add(1'b0, 32'(4 * i), 32'h0);
+      end
+      seq_add(1'b1, {24'h0, REG_IRQ_ENABLE}, round == 1 ? 32'h0 : 32'hFFFF_FFE0);
+      seq_add(1'b0, {24'h0, REG_IRQ_ENABLE}, 32'h0);
+      ahb_align();
+      ahb_run();
+      for (int i = 0; i < 6; i++)
+        if (seq_rdata[2*i+1] !== (seq_wdata[2*i] & masks[i]))
+          error($sformatf("register %02x: wrote %08x, read %08x", 4 * i, seq_wdata[2*i], seq_rdata[2*i+1]));
+      if (seq_rdata[13] !== 32'h0)
+        error($sformatf("IRQ_ENABLE reads %08x after writing %08x", seq_rdata[13], seq_wdata[12]));
+      if (ahb_irq !== 1'b0)
+        error("ahb_irq high with no event");
+    end
+
+    // decode: address bits 31:8 and 1:0 ignored, any size is a word, only NONSEQ and SEQ taken
+    seq_clear();
+    seq_add(1'b1, 32'hABCD_E102, 32'h1234_5678);
+    seq_add(1'b0, 32'h0000_0000, 32'h0);
+    seq_add(1'b1, 32'h0000_0009, 32'h8765_4321);
+    seq_size[2] = 3'd0;
+    seq_add(1'b0, 32'h7700_0008, 32'h0);
+    seq_add(1'b1, 32'h0000_0004, 32'h0000_00AA);
+    seq_trans[4] = 2'b11;
+    seq_size[4] = 3'd1;
+    seq_add(1'b0, 32'h0000_0004, 32'h0);
+    seq_add(1'b1, 32'h0000_0000, 32'hDEAD_0001);
+    seq_trans[6] = 2'b00;
+    seq_add(1'b1, 32'h0000_0000, 32'hDEAD_0002);
+    seq_trans[7] = 2'b01;
+    seq_add(1'b1, 32'h0000_0000, 32'hDEAD_0003);
+    seq_select[8] = 1'b0;
+    seq_add(1'b1, 32'h0000_0000, 32'hDEAD_0004);
+    seq_ready_in[9] = 1'b0;
+    seq_add(1'b0, 32'h0000_0000, 32'h0);
+    seq_add(1'b1, {24'h0, REG_STATUS}, 32'hFFFF_FFFF);
+    seq_add(1'b1, {24'h0, REG_DONE_COUNT}, 32'hFFFF_FFFF);
+    seq_add(1'b1, {24'h0, REG_ID}, 32'h0);
+    seq_add(1'b1, 32'h0000_0030, 32'hFFFF_FFFF);
+    seq_add(1'b1, 32'h0000_00FC, 32'hFFFF_FFFF);
+    seq_add(1'b1, {24'h0, REG_SUBMIT}, 32'hFFFF_FFFE);
+    seq_add(1'b0, {24'h0, REG_STATUS}, 32'h0);
+    seq_add(1'b0, {24'h0, REG_DONE_COUNT}, 32'h0);
+    seq_add(1'b0, {24'h0, REG_ID}, 32'h0);
+    seq_add(1'b0, 32'h0000_0030, 32'h0);
+    seq_add(1'b0, 32'h0000_00FC, 32'h0);
+    seq_add(1'b0, {24'h0, REG_SUBMIT}, 32'h0);
+    seq_add(1'b0, {24'h0, REG_EVENTS}, 32'h0);
+    ahb_align();
+    ahb_run();
+    if (seq_rdata[1] !== 32'h1234_5678)
+      error($sformatf("write at ABCDE102 did not reach SRC_LO: %08x", seq_rdata[1]));
+    if (seq_rdata[3] !== 32'h8765_4321)
+      error($sformatf("byte-size write at 09 not taken as a word write of DST_LO: %08x", seq_rdata[3]));
+    if (seq_rdata[5] !== 32'h0000_00AA)
+      error($sformatf("SEQ write of SRC_HI: %08x", seq_rdata[5]));
+    if (seq_rdata[10] !== 32'h1234_5678)
+      error($sformatf("a transfer that was not taken changed SRC_LO to %08x", seq_rdata[10]));
+    for (int i = 17; i <= 23; i++) begin
+      logic [31:0] expected = (i == 19) ? ID_VALUE : 32'h0;
+      if (seq_rdata[i] !== expected)
+        error($sformatf("offset %02x after writes to read-only and unmapped offsets: %08x, expected %08x",
+                        seq_address[i][7:0], seq_rdata[i], expected));
+    end
+
+    // two descriptors wait while the core is held in reset, a third is dropped
+    first = new_job("first", 8, 64, KEYS_RANDOM);
+    second = new_job("second", 64, 64, KEYS_RANDOM);
+    third = new_job("third", 8, 4, KEYS_RANDOM);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    reset_start = core_cycle;
+    submit(first);
+    submit(second);
+    expect_reg(REG_STATUS, 32'h5, "two queued during core reset");
+    irq_write(REG_IRQ_ENABLE, {27'h0, EV_DROPPED}, 1'b0, 1'b0, "enable DROPPED with no event");
+    submit(third, 1'b1);
+    fabric_cycles(1);
+    check_irq_edge(seq_end[6], 1'b0, 1'b1, "DROPPED after the SUBMIT data phase");
+    expect_reg(REG_EVENTS, {27'h0, EV_DROPPED}, "SUBMIT while full");
+    irq_write(REG_IRQ_ENABLE, 32'h0000_000F, 1'b1, 1'b0, "mask DROPPED");
+    irq_write(REG_IRQ_ENABLE, {27'h0, EV_DROPPED}, 1'b0, 1'b1, "unmask DROPPED");
+    irq_write(REG_EVENTS, 32'h0000_000F, 1'b1, 1'b1, "write of 1 to events that are not set");
+    expect_reg(REG_EVENTS, {27'h0, EV_DROPPED}, "write of 1 to events that are not set");
+    irq_write(REG_EVENTS, 32'h0, 1'b1, 1'b1, "write of 0 to EVENTS");
+    expect_reg(REG_EVENTS, {27'h0, EV_DROPPED}, "write of 0 to EVENTS");
+
+    // run the first, abort the second, then refuse a descriptor
+    while (core_cycle - reset_start < 32)
+      core_cycles(1);
+    core_rst_n = 1'b1;
+    wait_job(first, 20000);
+    while (second.starts == 0 || total_outstanding() < 40)
+      core_cycles(1);
+    core_reset();
+    void'(pending.pop_front());
+    refused = make_job("refused", 64'h20_0000_0000, 64'h21_0000_0010, 8, 8, KEYS_RANDOM);
+    submit(refused);
+    wait_drain_window();
+    fabric_cycles(40);
+    expect_reg(REG_EVENTS, {27'h0, EV_DONE | EV_REFUSED | EV_ABORTED | EV_DROPPED}, "four events");
+    expect_reg(REG_DONE_COUNT, 32'h1, "one job done");
+    expect_reg(REG_STATUS, 32'h0, "idle");
+
+    // each event alone on the interrupt, then the events cleared a few at a time
+    irq_write(REG_IRQ_ENABLE, 32'h0, 1'b1, 1'b0, "all masked");
+    for (int b = 0; b < 5; b++) begin
+      bit set = b != 3;
+      irq_write(REG_IRQ_ENABLE, 32'(1 << b), 1'b0, set, $sformatf("enable event %0d", b));
+      irq_write(REG_IRQ_ENABLE, 32'h0, set, 1'b0, $sformatf("disable event %0d", b));
+    end
+    irq_write(REG_IRQ_ENABLE, 32'h1F, 1'b0, 1'b1, "enable all");
+    irq_write(REG_EVENTS, {27'h0, EV_DONE}, 1'b1, 1'b1, "clear DONE");
+    expect_reg(REG_EVENTS, {27'h0, EV_REFUSED | EV_ABORTED | EV_DROPPED}, "DONE cleared");
+    irq_write(REG_EVENTS, {27'h0, EV_ABORTED | EV_DROPPED}, 1'b1, 1'b1, "clear ABORTED and DROPPED");
+    expect_reg(REG_EVENTS, {27'h0, EV_REFUSED}, "ABORTED and DROPPED cleared");
+    irq_write(REG_EVENTS, {27'h0, EV_REFUSED}, 1'b1, 1'b0, "clear REFUSED");
+    expect_reg(REG_EVENTS, 32'h0, "all cleared");
+
+    // an event set in the same cycle as a write of 1 stays set: clear DONE every cycle while a job ends
+    tiny = new_job("tiny", 8, 1, KEYS_RANDOM);
+    irq_write(REG_IRQ_ENABLE, {27'h0, EV_DONE}, 1'b0, 1'b0, "enable DONE");
+    submit(tiny);
+    while (current != tiny)
+      core_cycles(1);
+    seq_clear();
+    for (int i = 0; i < 120; i++)
+      seq_add(1'b1, {24'h0, REG_EVENTS}, {27'h0, EV_DONE});
+    ahb_align();
+    from = fabric_cycle;
+    ahb_run();
+    stream_end = seq_end[119];
+    if (tiny.completions == 0 || tiny.complete_fabric_cycle + 20 > stream_end)
+      error("the job did not end inside the stream of EVENTS writes");
+    if (irq_first_high(from, stream_end + 1) < 0)
+      error("DONE set in the cycle of a clearing write was lost");
+    fabric_cycles(2);
+    expect_reg(REG_EVENTS, 32'h0, "after the clearing stream");
+    expect_reg(REG_DONE_COUNT, 32'h2, "after the clearing stream");
+
+    // fabric reset: the bus is held off while in reset, and a transfer presented in the first cycle after
+    // it completes once ahb_hreadyout rises
+    seq_clear();
+    seq_add_descriptor(64'h55_4433_2211, 64'h66_7788_99C0, 32'h00AB_CDEF, 7);
+    seq_add(1'b1, {24'h0, REG_IRQ_ENABLE}, 32'h1F);
+    ahb_align();
+    ahb_run();
+    fabric_reset_hold();
+    fabric_rst_n = 1'b1;
+    seq_clear();
+    seq_add(1'b1, {24'h0, REG_SRC_LO}, 32'h0BAD_F00D);
+    seq_add(1'b0, {24'h0, REG_SRC_LO}, 32'h0);
+    for (int offset = 4; offset < 64; offset += 4)
+      seq_add(1'b0, 32'(offset), 32'h0);
+    ahb_run();
+    if (seq_rdata[1] !== 32'h0BAD_F00D)
+      error($sformatf("write in the first cycle after fabric reset: SRC_LO reads %08x", seq_rdata[1]));
+    for (int i = 2; i < 17; i++) begin
+      logic [31:0] expected = (seq_address[i][7:0] == REG_ID) ? ID_VALUE : 32'h0;
+      if (seq_rdata[i] !== expected)
+        error($sformatf("offset %02x after fabric reset: %08x, expected %08x", seq_address[i][7:0], seq_rdata[i], expected));
+    end
+    if (ahb_irq !== 1'b0)
+      error("ahb_irq high after fabric reset");
+    done_expected = 0;
+  endtask
+
+  task automatic test_stalls();
+    job_entry list[$];
+    req_stall_percent = 30;
+    wr_stall_percent = 30;
+    variable_latency = 1'b1;
+    ret_ready_strict = 1'b0;
+    list.push_back(new_job("stall_single", 64, 1, KEYS_RANDOM));
+    list.push_back(new_job("stall_pair", 48, 2, KEYS_DUPLICATES));
+    list.push_back(new_job("stall_wide", 16, 64, KEYS_RANDOM));
+    list.push_back(new_job("stall_banded", 24, 20, KEYS_BANDED));
+    foreach (list[i])
+      run_one(list[i], 40000);
+    $display("stalls: rd_ret_ready low in %0d cycles, %0d returns right behind one for the same SRAM",
+             ret_ready_low_cycles, bunched_returns);
+    if (bunched_returns == 0)
+      error("no two returns for one SRAM arrived back to back");
+  endtask
+
+  task automatic test_tag_error();
+    job_entry job = new_job("swapped", 64, 16, KEYS_RANDOM);
+    job_entry next = new_job("after_error", 16, 12, KEYS_RANDOM);
+    longint start;
+    ret_ready_strict = 1'b0;
+    swap_at[0] = 12;
+    ahb_write(REG_IRQ_ENABLE, {27'h0, EV_TAG_ERROR});
+    submit(job);
+    start = fabric_cycle;
+    while (!ahb_irq && fabric_cycle < start + 2000)
+      fabric_cycles(1);
+    if (!ahb_irq)
+      error("no interrupt after a return with the wrong tag");
+    expect_reg(REG_EVENTS, {27'h0, EV_TAG_ERROR}, "wrong tag");
+
+    // every request has been answered; the job must stay stuck
+    while (return_q[0].size() > 0 || core_cycle < submit_core_cycle + 600)
+      core_cycles(1);
+    core_cycles(100);
+    if (job.completions != 0)
+      error("the job completed after a tag error");
+    expect_reg(REG_STATUS, 32'h8, "stuck after a tag error");
+    expect_reg(REG_EVENTS, {27'h0, EV_TAG_ERROR}, "stuck after a tag error");
+
+    core_reset();
+    void'(pending.pop_front());
+    fabric_cycles(20);
+    expect_reg(REG_EVENTS, {27'h0, EV_TAG_ERROR | EV_ABORTED}, "core reset after a tag error");
+    ahb_write(REG_EVENTS, 32'h1F);
+    expect_reg(REG_STATUS, 32'h0, "core reset after a tag error");
+    fabric_cycles(1);
+    if (ahb_irq)
+      error("ahb_irq high after the events were cleared");
+    run_one(next);
+    expect_reg(REG_EVENTS, 32'h0, "after the job that followed the tag error");
+  endtask
+
+  task automatic test_core_reset();
+    job_entry first = new_job("interrupted", 64, 64, KEYS_RANDOM);
+    job_entry second = new_job("queued", 16, 32, KEYS_BANDED);
+    logic [31:0] value;
+    longint reset_start;
+    longint fabric_start;
+    longint from;
+    int polls = 0;
+    ahb_write(REG_IRQ_ENABLE, {27'h0, EV_DONE | EV_ABORTED});
+    submit(first);
+    submit(second);
+    while (current != first || total_outstanding() < 100)
+      core_cycles(1);
+    $display("core reset with %0d beats outstanding and %0d write beats taken", total_outstanding(), write_total);
+
+    // the queued descriptor stays while the core is in reset
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    reset_start = core_cycle;
+    fabric_start = fabric_cycle;
+    do begin
+      ahb_read(REG_STATUS, value);
+      polls++;
+    end while (value != 32'h2 && polls < 8);
+    if (value != 32'h2)
+      error($sformatf("STATUS %08x during core reset, expected one queued descriptor", value));
+
+    // released at a fabric edge, with an AHB transfer in the first fabric cycle after it
+    while (core_cycle - reset_start < 32 || fabric_cycle - fabric_start < 16)
+      ahb_align();
+    core_rst_n = 1'b1;
+    seq_clear();
+    seq_add(1'b1, {24'h0, REG_SRC_LO}, 32'h1357_9BDF);
+    seq_add(1'b0, {24'h0, REG_SRC_LO}, 32'h0);
+    ahb_run();
+    if (seq_rdata[1] !== 32'h1357_9BDF)
+      error($sformatf("AHB write in the first cycle after core reset: SRC_LO reads %08x", seq_rdata[1]));
+    if (return_q[0].size() + return_q[1].size() + return_q[2].size() + return_q[3].size() == 0)
+      error("no returns left in flight after the core reset");
+    void'(pending.pop_front());
+    expect_reg(REG_EVENTS, {27'h0, EV_ABORTED}, "core reset while running");
+    if (ahb_irq !== 1'b1)
+      error("no interrupt for ABORTED");
+    ahb_write(REG_EVENTS, {27'h0, EV_ABORTED});
+    from = fabric_cycle + 2;
+    wait_job(second, 20000);
+    if (second.start_cycle - core_release_cycle > DRAIN_WINDOW + 40)
+      error($sformatf("the queued job started %0d cycles after the core reset, not right after the drain window",
+                      second.start_cycle - core_release_cycle));
+    check_done_irq(second, from, "queued job after core reset");
+    done_expected = 1;
+    wait_events(EV_DONE, 1, "queued job after core reset");
+    expect_idle("core_reset");
+    if (first.completions != 0)
+      error("the interrupted job completed");
+  endtask
+
+  task automatic test_fabric_reset();
+    job_entry running = new_job("running", 128, 64, KEYS_RANDOM);
+    job_entry lost = new_job("lost", 8, 8, KEYS_RANDOM);
+    job_entry after = new_job("after_fabric_reset", 16, 40, KEYS_DUPLICATES);
+    ahb_write(REG_IRQ_ENABLE, 32'h1F);
+    submit(running);
+    submit(lost);
+    while (current != running || write_total < 8)
+      core_cycles(1);
+    fabric_reset_hold();
+    fabric_rst_n = 1'b1;
+    pending.delete();
+    seq_clear();
+    seq_add(1'b1, {24'h0, REG_RUN_LENGTH}, 32'h0000_0040);
+    for (int offset = 0; offset < 64; offset += 4)
+      seq_add(1'b0, 32'(offset), 32'h0);
+    ahb_run();
+    for (int i = 1; i < 17; i++) begin
+      logic [7:0] offset = seq_address[i][7:0];
+      logic [31:0] expected = offset == REG_ID ? ID_VALUE : offset == REG_RUN_LENGTH ? 32'h40 : 32'h0;
+      if (seq_rdata[i] !== expected)
+        error($sformatf("offset %02x after fabric reset: %08x, expected %08x", offset, seq_rdata[i], expected));
+    end
+    if (running.completions != 0)
+      error("the running job ended before the fabric reset was checked");
+    wait_job(running, 20000);
+    fabric_cycles(100);
+    expect_reg(REG_EVENTS, 32'h0, "outcome after fabric reset");
+    expect_reg(REG_DONE_COUNT, 32'h0, "outcome after fabric reset");
+    expect_reg(REG_STATUS, 32'h0, "outcome after fabric reset");
+    if (ahb_irq)
+      error("ahb_irq raised by a job whose outcome is not reported");
+    done_expected = 0;
+    run_one(after);
+    if (lost.starts != 0)
+      error("a descriptor queued before the fabric reset ran");
+  endtask
+
+  // reset sweep
+  int sweep_outcomes[3][2][3];
+
+  task automatic sweep_case(int kind, int phase, int offset, bit check_after);
+    string what = $sformatf("%s reset at cycle %0d of the %s transfer",
+                            kind == RESET_CORE ? "core" : kind == RESET_FABRIC ? "fabric" : "both",
+                            offset, phase == 0 ? "descriptor" : "outcome");
+    job_entry job = new_job({what, ", job"}, 8, 1 + rand_below(2), KEYS_RANDOM);
+    job_entry queued = new_job({what, ", queued job"}, 8, 1, KEYS_RANDOM);
+    bit with_queued = kind == RESET_CORE && phase == 0;
+    logic [31:0] done_before;
+    logic [31:0] events;
+    logic [31:0] done_count;
+    logic [31:0] status;
+    longint reset_end;
+    int aborted;
+    int ran;
+
+    // random clock phase and idle time
+    fabric_stretch = 0.05 * real'(rand_below(50));
+    core_cycles(1 + rand_below(8));
+    ahb_read(REG_DONE_COUNT, done_before);
+    submit_end_fabric = -1;
+
+    fork
+      begin
+        submit(job);
+        if (with_queued)
+          submit(queued);
+      end
+      begin
+        if (phase == 0) begin
+          while (submit_end_fabric < 0 || fabric_cycle < submit_end_fabric)
+            core_cycles(1);
+          core_cycles(offset);
+        end else begin
+          while (job.completions == 0)
+            core_cycles(1);
+          while (core_cycle < job.complete_cycle + offset)
+            core_cycles(1);
+        end
+        hold_reset_now(kind != RESET_FABRIC, kind != RESET_CORE);
+      end
+    join
+    submit_end_fabric = -1;
+    reset_end = core_cycle;
+    if (kind == RESET_BOTH)
+      pending.delete();
+
+    // settle
+    if (kind != RESET_FABRIC)
+      wait_drain_window();
+    do
+      ahb_read(REG_STATUS, status);
+    while ((status != 0 || current != null || core_cycle < reset_end + 40) && core_cycle < reset_end + 4000);
+    fabric_cycles(2);
+    seq_clear();
+    seq_add(1'b0, {24'h0, REG_EVENTS}, 32'h0);
+    seq_add(1'b0, {24'h0, REG_DONE_COUNT}, 32'h0);
+    seq_add(1'b1, {24'h0, REG_EVENTS}, 32'h1F);
+    ahb_align();
+    ahb_run();
+    events = seq_rdata[0];
+    done_count = seq_rdata[1];
+    if (status != 0 || current != null)
+      error($sformatf("%s: not idle, STATUS %08x", what, status));
+    if (job.completions > 1 || queued.completions > 1)
+      error($sformatf("%s: a job completed twice", what));
+    aborted = int'(events[2]);
+    ran = job.completions + queued.completions;
+    sweep_outcomes[kind][phase][aborted ? 2 : job.completions]++;
+    $display("%s: job ran %0d times, queued job %0d times, EVENTS %02x, DONE_COUNT %0d", what, job.completions,
+             queued.completions, events, done_count - (kind == RESET_CORE ? done_before : 0));
+    if (kind == RESET_CORE) begin
+      int descriptors = with_queued ? 2 : 1;
+      done_count = done_count - done_before;
+      if ((events & ~32'(EV_DONE | EV_ABORTED)) != 0 || events[0] != (done_count != 0))
+        error($sformatf("%s: EVENTS %08x", what, events));
+      if (int'(done_count) + aborted != descriptors)
+        error($sformatf("%s: DONE_COUNT up by %0d and ABORTED %0d for %0d descriptors", what, done_count, aborted,
+                        descriptors));
+      if (int'(done_count) > ran || (aborted == 0 && ran != descriptors))
+        error($sformatf("%s: DONE_COUNT up by %0d, but %0d jobs wrote their output", what, done_count, ran));
+      if (with_queued && (queued.completions != 1 || job.completions != 1 - aborted))
+        error($sformatf("%s: jobs ran %0d and %0d times with ABORTED %0d", what, job.completions,
+                        queued.completions, aborted));
+    end else begin
+      if (events != 0 || done_count != 0)
+        error($sformatf("%s: EVENTS %08x DONE_COUNT %0d, expected nothing reported", what, events, done_count));
+      if (kind == RESET_BOTH && job.completions != phase)
+        error($sformatf("%s: the job ran %0d times", what, job.completions));
+    end
+    pending.delete();
+
+    // next descriptor after a fabric reset
+    if (check_after) begin
+      job_entry next = new_job({what, ", next job"}, 8, 1, KEYS_RANDOM);
+      submit(next);
+      wait_job(next, 4000);
+      do
+        ahb_read(REG_STATUS, status);
+      while (status != 0);
+      ahb_write(REG_EVENTS, 32'h1F);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    job_entry probe;
+    logic [31:0] value;
+    longint status_cycle;
+    longint done_cycle;
+    int descriptor_window;
+    int outcome_window;
+
+    strict_order = 1'b0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int phase = 0; phase < 2; phase++)
+        for (int outcome = 0; outcome < 3; outcome++)
+          sweep_outcomes[kind][phase][outcome] = 0;
+
+    // Time both transfers once. The polls see each transfer's first half a few cycles late, and the
+    // margin covers the return to idle of the four-phase handshake.
+    probe = new_job("probe", 8, 1, KEYS_RANDOM);
+    submit_end_fabric = -1;
+    fork
+      submit(probe);
+      begin
+        while (submit_end_fabric < 0 || fabric_cycle < submit_end_fabric)
+          core_cycles(1);
+        status_cycle = core_cycle;
+      end
+    join
+    do
+      ahb_read(REG_STATUS, value);
+    while (value[3] == 1'b0 && core_cycle < status_cycle + 400);
+    status_cycle = core_cycle - status_cycle;
+    wait_job(probe, 4000);
+    do
+      ahb_read(REG_EVENTS, value);
+    while (value == 0 && core_cycle < probe.complete_cycle + 400);
+    done_cycle = core_cycle - probe.complete_cycle;
+    ahb_write(REG_EVENTS, 32'h1F);
+    submit_end_fabric = -1;
+    descriptor_window = int'(status_cycle) + 6;
+    outcome_window = int'(done_cycle) + 6;
+    $display("reset sweep: descriptor transfer swept over %0d cycles, outcome transfer over %0d cycles",
+             descriptor_window, outcome_window);
+
+    // an outcome case follows each descriptor case where it can, and its job must run
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < descriptor_window || offset < outcome_window; offset++) begin
+        if (offset < descriptor_window)
+          sweep_case(kind, 0, offset, kind == RESET_FABRIC && offset >= outcome_window);
+        if (offset < outcome_window)
+          sweep_case(kind, 1, offset, 1'b0);
+      end
+    for (int kind = 0; kind < 3; kind++)
+      for (int phase = 0; phase < 2; phase++)
+        $display("%s reset in the %s transfer: job not run %0d, run once %0d, aborted %0d",
+                 kind == RESET_CORE ? "core" : kind == RESET_FABRIC ? "fabric" : "both",
+                 phase == 0 ? "descriptor" : "outcome", sweep_outcomes[kind][phase][0],
+                 sweep_outcomes[kind][phase][1], sweep_outcomes[kind][phase][2]);
+
+    // both outcomes of a core reset reached
+    if (sweep_outcomes[RESET_CORE][0][1] == 0 || sweep_outcomes[RESET_CORE][0][2] == 0 ||
+        sweep_outcomes[RESET_CORE][1][1] == 0 || sweep_outcomes[RESET_CORE][1][2] == 0)
+      error("the sweep did not reach both outcomes of a core reset in each transfer");
+  endtask
+
+  // model case
+  localparam int CASE_JOBS = 8;
+  localparam int CASE_BEATS = 1024;
+  logic [127:0] case_jobs[CASE_JOBS];
+  logic [559:0] case_memory[CASE_BEATS];
+  logic [575:0] case_writes[CASE_BEATS];
+
+  task automatic test_model_case();
+    job_entry list[$];
+    for (int i = 0; i < CASE_JOBS; i++)
+      case_jobs[i] = '0;
+    for (int i = 0; i < CASE_BEATS; i++) begin
+      case_memory[i] = '0;
+      case_writes[i] = '0;
+    end
+    $readmemh("tests/cases/model_case_jobs.hex", case_jobs);
+    $readmemh("tests/cases/model_case_memory.hex", case_memory);
+    $readmemh("tests/cases/model_case_writes.hex", case_writes);
+
+    for (int i = 0; i < CASE_BEATS && case_memory[i][559:552] == 8'h01; i++)
+      for (int j = 0; j < 8; j++)
+        memory[record_index(longint'(case_memory[i][551:512]) + 64'(8 * j))] = case_memory[i][64*j +: 64];
+
+    for (int i = 0; i < CASE_JOBS && case_jobs[i][127:120] == 8'h01; i++) begin
+      job_entry job = make_job($sformatf("case%0d", i), case_jobs[i][119:80], case_jobs[i][79:40],
+                               int'(case_jobs[i][39:16]), int'(case_jobs[i][15:8]), KEYS_LOADED);
+      if ((case_jobs[i][4:0] == EV_REFUSED) != job.refused || (case_jobs[i][4:0] == EV_DONE) == job.refused)
+        error($sformatf("case job %0d: the model's outcome %02x disagrees with the descriptor check", i, case_jobs[i][7:0]));
+      list.push_back(job);
+    end
+    if (list.size() == 0)
+      error("no jobs in tests/cases/model_case_jobs.hex");
+
+    // the model's beats become the expected streams, and the bench's own sort must give the same records
+    foreach (list[k]) begin
+      job_entry job = list[k];
+      if (job.refused)
+        continue;
+      for (int t = 0; t < TILES; t++) begin
+        longint unsigned model_q[$];
+        int beats = 0;
+        for (int i = 0; i < CASE_BEATS && case_writes[i][575:568] == 8'h01; i++) begin
+          longint unsigned address = longint'(case_writes[i][551:512]);
+          logic [7:0] mask = case_writes[i][559:552];
+          int remaining = job.tile_records(t) - model_q.size();
+          logic [7:0] expected_mask = remaining >= 8 ? 8'hFF : 8'((1 << remaining) - 1);
+          if (int'(case_writes[i][567:560]) != k || ((address - job.tile_address(t)) & ADDRESS_MASK) >= 64 * longint'(job.run_length))
+            continue;
+          if (address != ((job.tile_address(t) + 64'(64 * beats)) & ADDRESS_MASK) || mask != expected_mask)
+            error($sformatf("case job %0d tile %0d: model beat %010x mask %02x, expected %010x mask %02x", k, t, address,
+                            mask, (job.tile_address(t) + 64'(64 * beats)) & ADDRESS_MASK, expected_mask));
+          for (int j = 0; j < 8; j++)
+            if (mask[j])
+              model_q.push_back(case_writes[i][64*j +: 64]);
+          beats++;
+        end
+        if (model_q.size() != job.tile_records(t))
+          error($sformatf("case job %0d tile %0d: the model writes %0d records, the bench expects %0d", k, t,
+                          model_q.size(), job.tile_records(t)));
+        else
+          for (int i = 0; i < model_q.size(); i++)
+            if (model_q[i] != job.tiles[t].expect_q[i]) begin
+              error($sformatf("case job %0d tile %0d record %0d: model %016x, bench %016x", k, t, i, model_q[i],
+                              job.tiles[t].expect_q[i]));
+              break;
+            end
+        job.tiles[t].expect_q = model_q;
+      end
+    end
+
+    foreach (list[k])
+      run_one(list[k]);
+  endtask
+
+  // run control
+  initial begin
+    real period_ns;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      core_period = period_ns;
+    rng_state = rng_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(rand64());
+    fabric_phase = 0.2 + 0.05 * real'(seed % 15);
+    for (int c = 0; c < CHANNELS; c++) begin
+      swap_at[c] = -1;
+      return_shown[c] = 1'b0;
+      outstanding[c] = '0;
+      outstanding_count[c] = 0;
+      return_count[c] = 0;
+      last_return_sram[c] = -1;
+      last_return_cycle[c] = 0;
+    end
+    $display("run %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns, fabric phase %0.3f ns",
+             test_name, seed, core_period, fabric_period, fabric_phase);
+
+    fork
+      forever begin
+        #(core_period / 2.0);
+        core_clk = ~core_clk;
+      end
+      begin
+        #(fabric_phase);
+        forever begin
+          fabric_clk = 1'b1;
+          #(fabric_period / 2.0);
+          fabric_clk = 1'b0;
+          #(fabric_period / 2.0 + fabric_stretch);
+          fabric_stretch = 0.0;
+        end
+      end
+      forever begin
+        @(posedge core_clk);
+        #0.1;
+        core_tick();
+      end
+      forever begin
+        @(posedge fabric_clk);
+        #0.15;
+        fabric_tick();
+      end
+    join_none
+
+    case (test_name)
+      "reset_sweep": watchdog_cycles = 600000;
+      "workload", "random_rate", "model_case": watchdog_cycles = 12000;
+      default: watchdog_cycles = 60000;
+    endcase
+
+    // both resets asserted after time zero, so that they fall, and held past their minimum
+    #0.2;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    while (core_cycle < 40 || fabric_cycle < 20)
+      core_cycles(1);
+    fabric_rst_n = 1'b1;
+    core_cycles(3);
+    core_rst_n = 1'b1;
+    wait_drain_window();
+
+    case (test_name)
+      "workload": test_workload();
+      "random_rate": test_random_rate();
+      "run_counts": test_run_counts();
+      "many_jobs": test_many_jobs();
+      "refusals": test_refusals();
+      "ahb": test_ahb();
+      "stalls": test_stalls();
+      "tag_error": test_tag_error();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_sweep": test_reset_sweep();
+      "model_case": test_model_case();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+
+    // closing checks
+    core_cycles(64);
+    if (current != null || pending.size() != 0)
+      error($sformatf("%0d jobs still expected at the end", pending.size() + (current != null ? 1 : 0)));
+    for (int c = 0; c < CHANNELS; c++)
+      if (outstanding_count[c] != 0 || return_q[c].size() != 0)
+        error($sformatf("channel %0d: %0d requests still outstanding at the end", c, outstanding_count[c]));
+    if (rd_req_valid != 0 || wr_valid != 0)
+      error("channel traffic at the end of the run");
+    if (test_name != "reset_sweep")
+      expect_reg(REG_DONE_COUNT, 32'(done_expected), "end of run");
+    $display("run %s: %0d jobs completed, %0d read requests, %0d write beats, %0d core cycles",
+             test_name, completed_jobs, request_total, write_total, core_cycle);
+    finish_run();
+  end
+
+endmodule
