@@ -249,11 +249,14 @@ Fill
 A return is taken into the input register, checked against the head of
 the outstanding queue, and passed to the staging buffer of its SRAM, which
 writes one record per cycle into the SRAM over the next eight cycles. A
-beat whose staging buffer is still busy waits in the input register;
-``rd_ret_ready``, which is registered, falls in the next cycle, and the one
-beat that can arrive in that cycle waits in a skid register. When a beat's
-eighth record is written, the beat's valid bit is set; the page buffer has
-one valid bit per beat slot (16 per SRAM).
+beat whose staging buffer is still busy moves to a wait register, and
+``rd_ret_ready``, which is registered, falls in the next cycle, so the one
+beat that can arrive meanwhile stays in the input register. No accepted beat
+is lost, and ``rd_ret_data`` reaches the input register only through its
+load enable. When a beat's eighth record is written, the beat's valid bit is
+set; the page buffer has one valid bit per beat slot (16 per SRAM). The tag
+of an accepted request enters the outstanding queue one cycle later, from a
+capture register, so ``rd_req_ready`` drives only load enables.
 
 A return with the wrong tag is taken and dropped, and the channel raises
 its sticky tag error. After a core reset the fill takes and drops every
@@ -278,7 +281,9 @@ registered ``leaf_valid``, ``leaf_sel`` and ``leaf_eor``.
 Drain
 ~~~~~
 
-The drain of a channel takes beats from its two tiles, round-robin among
+The drain of a channel has a write register and one spare register
+behind it, so that the tiles' ready never depends on ``wr_ready``. It
+takes beats from its two tiles, round-robin among
 those with a beat ready, and collects each tile's beats in a pair
 register. Two consecutive beats of one tile form a write beat of eight
 records; an end beat closes the write beat early, with the mask of the
@@ -287,6 +292,11 @@ half writes nothing. A tile is complete when its end beat has reached the
 drain and every write beat it caused has been accepted. The write address
 of tile ``t`` starts at ``dst_base + 64 x run_length x t`` and advances by
 64 per beat.
+
+The staging buffers, the fill's input and wait registers, the tag queue,
+the tracker's per-leaf state and the drain registers are clock-gated by
+their load enables through ``mtu_clock_gate``, which saves about 16,000
+enable multiplexers over the top.
 
 Job control
 ~~~~~~~~~~~
