@@ -71,8 +71,8 @@ Merge node
 ~~~~~~~~~~
 
 A node of width W merges two sorted inputs, A and B, and emits up to W
-records per cycle in sorted order. Each input has W lane FIFOs of 4
-entries. Records arrive in order from the child node and are written
+records per cycle in sorted order. Each input has W lane FIFOs (5
+entries at the root, 9 in the middle nodes). Records arrive in order from the child node and are written
 round-robin at a rotating write pointer, so position ``j`` of the input's
 head window is lane ``(read pointer + j) mod W``.
 
@@ -86,7 +86,10 @@ with A = 3, 5, 8, 9 and B = 4, 6, 7, 10, the comparisons 3:10, 5:7, 8:6 and
 9:4 give ``k`` = 2, so 3, 5, 4 and 6 leave, sorted as 3, 4, 5, 6.
 
 The decision fires when every head position of both inputs is ready and
-the parent has room for the chunk and everything already in flight.
+the parent has room for the chunk and everything already in flight. A
+chunk of records needs W free entries in the parent's input, and an end
+chunk W + 1, for its token; the root's inputs keep one room flag for each
+case.
 
 End of a run
 ~~~~~~~~~~~~
@@ -150,8 +153,9 @@ act as masks on the results. The half-merger computes its second stage's
 compares in parallel with the first. The pop is one-hot per lane. No cycle
 is added to the latency budget to close the path.
 
-Each lane of a node input is a head register and three tail entries, and
-each tail entry is one clock-gated bank. The tile's output unit holds three
+Each lane of a node input is a head register and its tail entries (4 at
+the root, 8 in the middle nodes), and each tail entry is one clock-gated
+bank. The tile's output unit holds three
 beats besides its output register, because a root beat holds its room
 credit for four cycles; with two, the tile peaked at three records per
 cycle.
@@ -162,7 +166,12 @@ Throughput
 The root emits four records per cycle when both of its inputs have four
 ready. Each middle node feeds two per cycle and each leaf node one. With
 random keys the root takes on average two records per cycle from each
-side, so the lane FIFOs and the room signals must absorb the swings. The
+side, so the lane FIFOs and the room signals must absorb the swings.
+Counting the cycles in which the root could not fire showed that the root
+starved on one input about 216 times per 1,024 firings with 4-entry lanes
+everywhere; with 5 at the root and 9 in the middle nodes it starves 84
+times, and the tile sustains 3.5 to 3.7 records per cycle over eight
+random-key runs of 512 records when fed ideally (3.2 to 3.3 before). The
 tile's target is at least three records per cycle over eight random-key
 runs of 512 records.
 

@@ -33,10 +33,12 @@ module mtu_merge_node #(
   input  logic [1:0][IN_ENTRY_BITS-1:0]      in_entries,
   // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]                         in_room,
+  output logic [1:0]                         in_end_room,
   output logic [1:0][COUNT_BITS-1:0]         in_freed,
 
   // Output chunk
   input  logic                               out_room,
+  input  logic                               out_end_room,
   output logic                               fire,
   output logic [ENTRY_BITS-1:0]              fire_entries,
   output logic                               out_valid,
@@ -274,14 +276,18 @@ module mtu_merge_node #(
       end
     end
 
-    // Room at this input for the child's chunks
+    // Room at this input for the child's chunks. A chunk of records needs
+    // CHILD_WIDTH free entries and an end chunk one more for its token, so a
+    // wide child gets two room flags and checks the second only when it ends.
     if (LEAF) begin : sender_credit
       assign in_room[s] = 1'b1;
+      assign in_end_room[s] = 1'b1;
     end else begin : room_count
       logic [FREE_BITS-1:0] free;
       logic [FREE_BITS-1:0] base;
       logic [FREE_BITS-1:0] free_next;
       logic                 room_next;
+      logic                 end_room_next;
       logic                 room_q;
 
       // Candidates for every freed count are formed before the count is known.
@@ -289,9 +295,11 @@ module mtu_merge_node #(
         base = free - (in_fire[s] ? FREE_BITS'(in_entries[s]) : '0);
         free_next = '0;
         room_next = 1'b0;
+        end_room_next = 1'b0;
         for (int x = 0; x <= W; x++) begin
           free_next = free_next | ({FREE_BITS{freed[s][x]}} & (base + FREE_BITS'(x)));
-          room_next = room_next | (freed[s][x] & (base + FREE_BITS'(x) >= FREE_BITS'(ARRIVALS)));
+          room_next = room_next | (freed[s][x] & (base + FREE_BITS'(x) >= FREE_BITS'(CHILD_WIDTH)));
+          end_room_next = end_room_next | (freed[s][x] & (base + FREE_BITS'(x) >= FREE_BITS'(ARRIVALS)));
         end
       end
 
@@ -305,6 +313,22 @@ module mtu_merge_node #(
           free <= free_next;
           room_q <= room_next;
         end
+      end
+
+      if (ARRIVALS > CHILD_WIDTH) begin : end_room
+        logic end_room_q;
+
+        assign in_end_room[s] = end_room_q;
+
+        always_ff @(posedge clk) begin
+          if (reset) begin
+            end_room_q <= 1'b1;
+          end else begin
+            end_room_q <= end_room_next;
+          end
+        end
+      end else begin : same_room
+        assign in_end_room[s] = room_q;
       end
     end
 
@@ -362,7 +386,10 @@ module mtu_merge_node #(
 
   assign ahead_total = (COUNT_BITS+1)'(ahead[0]) + (COUNT_BITS+1)'(ahead[1]);
   assign finish = ended[0] & ended[1] & (ahead_total <= (COUNT_BITS+1)'(W));
-  assign fire = ~reset & window_ready[0] & window_ready[1] & out_room;
+  // The reset stays out of the decision to keep its wide fanout off the pop
+  // path. A fire during reset is harmless, because the reset overrides every
+  // control flop that it moves and the windows are empty when the reset ends.
+  assign fire = window_ready[0] & window_ready[1] & (finish ? out_end_room : out_room);
   assign fire_normal = fire & ~finish;
   assign fire_end = fire & finish;
   assign fire_entries = finish ? ENTRY_BITS'(ahead_total) + ENTRY_BITS'(1) : ENTRY_BITS'(W);

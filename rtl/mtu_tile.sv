@@ -46,6 +46,14 @@ module mtu_tile #(
     return (distance >= 2) ? 1 : 4 >> distance;
   endfunction
 
+  // Lane entries of the inputs of a node that is not a leaf node. The root
+  // takes zero to four records from either input in a cycle while each child
+  // delivers at most its own width, so the root and middle inputs carry deep
+  // lanes to ride out runs of takes from one side.
+  function automatic int lane_depth(input int distance);
+    return (distance == 0) ? 5 : (distance == 1) ? 9 : 4;
+  endfunction
+
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
 
@@ -81,13 +89,14 @@ module mtu_tile #(
   end
 
   // Node outputs, indexed by heap position
-  logic         node_valid   [1:LEAVES-1];
-  logic [2:0]   node_count   [1:LEAVES-1];
-  logic         node_eor     [1:LEAVES-1];
-  logic [255:0] node_data    [1:LEAVES-1];
-  logic         node_fire    [1:LEAVES-1];
-  logic [2:0]   node_entries [1:LEAVES-1];
-  logic [1:0]   node_room    [1:LEAVES-1];
+  logic         node_valid    [1:LEAVES-1];
+  logic [2:0]   node_count    [1:LEAVES-1];
+  logic         node_eor      [1:LEAVES-1];
+  logic [255:0] node_data     [1:LEAVES-1];
+  logic         node_fire     [1:LEAVES-1];
+  logic [2:0]   node_entries  [1:LEAVES-1];
+  logic [1:0]   node_room     [1:LEAVES-1];
+  logic [1:0]   node_end_room [1:LEAVES-1];
   logic [1:0][2:0] node_freed [1:LEAVES-1];
   logic         root_room;
 
@@ -96,7 +105,7 @@ module mtu_tile #(
     localparam bit  LEAF          = k >= PAIRS;
     localparam int  W             = node_width(DISTANCE);
     localparam int  CHILD_WIDTH   = LEAF ? 1 : node_width(DISTANCE + 1);
-    localparam int  DEPTH         = LEAF ? 8 / W : 4;
+    localparam int  DEPTH         = LEAF ? 8 / W : lane_depth(DISTANCE);
     localparam int  IN_COUNT_BITS = $clog2(CHILD_WIDTH + 1);
     localparam int  IN_ENTRY_BITS = $clog2(CHILD_WIDTH + 2);
     localparam int  COUNT_BITS    = $clog2(W + 1);
@@ -110,6 +119,7 @@ module mtu_tile #(
     logic [1:0][IN_ENTRY_BITS-1:0]  in_entries;
     logic [1:0][COUNT_BITS-1:0]     in_freed;
     logic                           out_room;
+    logic                           out_end_room;
     logic [ENTRY_BITS-1:0]          fire_entries;
     logic [COUNT_BITS-1:0]          count;
     logic [64*W-1:0]                data;
@@ -138,8 +148,10 @@ module mtu_tile #(
 
     if (k == 1) begin : root
       assign out_room = root_room;
+      assign out_end_room = root_room;
     end else begin : inner
       assign out_room = node_room[k/2][k%2];
+      assign out_end_room = node_end_room[k/2][k%2];
     end
 
     mtu_merge_node #(
@@ -158,8 +170,10 @@ module mtu_tile #(
       .in_fire      (in_fire),
       .in_entries   (in_entries),
       .in_room      (node_room[k]),
+      .in_end_room  (node_end_room[k]),
       .in_freed     (in_freed),
       .out_room     (out_room),
+      .out_end_room (out_end_room),
       .fire         (node_fire[k]),
       .fire_entries (fire_entries),
       .out_valid    (node_valid[k]),
