@@ -19,6 +19,20 @@ sdc = ["constraints/mtu_tile_shift.sdc"]
 name = "capture"
 sdc = ["constraints/mtu_tile_capture.sdc"]
 
+# Tile port budgets, derived in the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
