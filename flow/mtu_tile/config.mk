@@ -40,6 +40,7 @@ export PDN_TCL = $(MTU_TILE_FLOW)/pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(MTU_TILE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(MTU_TILE_FLOW)/post_detail_place.tcl
 
 # Clock tree
 # Timing repair runs in the hook, once the port budgets have been read again

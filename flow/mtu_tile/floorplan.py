@@ -177,7 +177,9 @@ def main():
     m6_tracks = track_positions(m6_offset, m6_pitch, core[1], core[3], m6_width)
     bands = math.ceil(core_height / BAND_PITCH_MAX_NM)
     band_pitch = len(m6_tracks) // bands
-    band_width = math.ceil(len(m6_tracks) / (BAND_SHARE * bands))
+    # The top routes over the whole outline, so the share counts the die's tracks
+    die_tracks = track_positions(m6_offset, m6_pitch, 0, die_height, m6_width)
+    band_width = math.ceil(len(die_tracks) / (BAND_SHARE * bands))
     first = (len(m6_tracks) - bands * band_pitch) // 2 + (band_pitch - band_width) // 2
     band_tracks = [m6_tracks[first + k * band_pitch:first + k * band_pitch + band_width]
                    for k in range(bands)]
@@ -236,7 +238,7 @@ def main():
         f"rows             {round(core_height / row_nm)}",
         f"M6 tracks        {len(m6_tracks)} in the core, pitch {m6_pitch} nm",
         f"M6 bands         {bands} of {band_width} tracks at a pitch of {band_pitch} tracks"
-        f" ({band_pitch * m6_pitch / 1000:.3f} um), {free} tracks free ({100 * free / len(m6_tracks):.1f}%)",
+        f" ({band_pitch * m6_pitch / 1000:.3f} um), {free} tracks free ({100 * free / len(m6_tracks):.1f}% of the core, {100 * free / len(die_tracks):.1f}% of the outline)",
         f"pins             " + ", ".join(f"{side} {len(order)}" for side, order in orders.items()),
     ]
     (out / "floorplan.txt").write_text("\n".join(report) + "\n")
