@@ -39,6 +39,16 @@ record beside this table.
      - not routed
      - not routed
      - 8,319
+   * - T3
+     - mtu_tile
+     - 918582a
+     - detailed placement
+     - +141.3
+     - 0
+     - +4.7 (ideal clocks)
+     - not routed
+     - not routed
+     - 8,318
    * - T1-CTS
      - mtu_tile
      - 5b60f76
@@ -50,4 +60,4 @@ record beside this table.
      - not routed
      - +7.5% from hold buffers
 
-Records: ``t1_t2_tile_place.rst`` (T1, T2 and the clock tree trial).
+Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial).

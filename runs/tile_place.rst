@@ -1,5 +1,5 @@
-Tile placement at 1.25 ns (T1, T2) and a first clock tree trial
-===============================================================
+Tile placement at 1.25 ns (T1 to T3) and a first clock tree trial
+=================================================================
 
 The tile was taken through synthesis, floorplan, scan insertion, global
 and detailed placement with the project's flow (``make tile-place``) at
@@ -76,13 +76,36 @@ unrotated lane heads in parallel.
 constrained and exceptions in every mode and corner (90,339 timed
 endpoints).
 
-.. image:: t2_tile_place.png
+.. image:: t3_tile_place.png
 
-The picture (``scripts/layout_picture.py``) shows cells coloured by unit:
-leaf ports (cyan) on the west edge, the four leaf nodes (blue), the two
-middle nodes (green), the root (violet) and the output unit (orange) at
-the east edge, with repair buffers and glue in red. The yellow hatching
-is the M6 bands kept free for the top's routes.
+The picture of T3 (``scripts/layout_picture.py``) shows cells coloured by
+unit: leaf ports (cyan) on the west edge, the four leaf nodes (blue), the
+two middle nodes (green), the root (violet) and the output unit (orange) at
+the east edge, with repair buffers and glue in red. The yellow hatching is
+the M6 bands kept free for the top's routes.
+
+T3 repeats T2 with two fixes that the project's floorplan check
+(``scripts/check_floorplan.py``) asked for on T2: 1,711 cells added by
+repair and scan (port buffers, ``place*`` buffers, the scan-out buffers)
+had their supply pins off the VDD and VSS nets, because the flow connects
+supplies only at its final report, and the M6 bands left 32.5% of the
+tracks over the whole outline free, against a third. The flow now runs
+``global_connect`` after detailed placement, and the floorplan script
+sizes the bands on the outline's tracks (29 in place of 28). On T3 the
+check passes all 28 items and its self-test catches all five bad edits::
+
+    PASS  keep-outs: M6 tracks free for the top           435 of 1299 over the tile outline (33.5%), 435 of 1266 over the core (34.4%)
+    PASS  scan: chain length balance                      3710 to 3711 (0.03%) over 4 walked chains
+    PASS  placement: supply pins connected                0 VDD or VSS pins off their net
+    33 passed, 0 failed
+
+T3's placed timing (``flow/scripts/report_placed.tcl``, func, SS)::
+
+    wns max 0.00
+    tns max 0.00
+    worst slack max 141.28
+    worst slack min 4.74
+    === area: cells 41158, cell area 8317.9 um2, SLVT 11.8% of cells, sequential 14998
 
 Size against the plan
 ---------------------
