@@ -376,3 +376,57 @@ Each group has one ``mtu_clock_mux`` that selects ``core_clk`` or its
 ``scan_clk`` by ``test_mode``. Its tree clocks the group's two tiles, its
 eight SRAMs and its top logic. The fabric domain and the job control are
 clocked from group 0's scan clock in test mode.
+
+Tile port budgets
+-----------------
+
+Every tile port is registered inside the tile, so a port budget is the
+time spent outside the tile, counted from the mean clock arrival at the
+tile's registers. The tile's functional ports get 750 ps of the 1,250 ps
+period and the tile keeps the other 500 ps, less setup and 38 ps of
+uncertainty, for its port buffer and register.
+
+The longest outside path is ``leaf_data``, which comes straight from an
+SRAM's read data. At the slow corner it is about -60 ps (the SRAM clock
+runs early), plus 240 ps of clock-to-output (218 ps at the typical corner
+with the 10% derate of a typical-only view), plus the wire from the
+SRAM's west-facing pins to the tile's west edge, so it stays well inside
+750 ps. The other leaf inputs come from top registers and the outputs go
+to top registers in the drain. Scan ports get 2,000 ps in the shift and
+capture modes, as the top's scan ports do. The minimum input and output
+delays are 0 ps.
+
+Tile floorplan
+--------------
+
+The core is sized from the synthesized cell area, counting every flop at
+the size of its scan twin, at 52% utilization as a 2.5:1 rectangle with
+the long side west to east. At eight leaves the tile has 14,842 flops and
+8,463 um2 of cells, so the core is 201.3 x 81.0 um and the die 203.9 x
+83.2 um (run T3). This is larger than the plan's 155 x 62 um because the
+lane FIFOs are deeper than planned (see Throughput).
+
+Leaf ports are on the west edge on M4, grouped by leaf pair; the output
+port is on the east edge on M4; clock, reset, scan and test ports are on
+the south edge on M5. The units are placed in the order of the data flow,
+from the leaf ports in the west to the output unit in the east.
+
+The tile routes M2 to M6. A third of the M6 tracks over the whole outline
+is kept free for the top's routes as 15 horizontal bands of 29 tracks at a
+pitch of 84 tracks (5.376 um), by routing blockages; the M6 supply straps
+lie in the gaps between the bands and carry the tile's supply pins. With
+1,299 M6 tracks over the outline, the bands leave 435 free (33.5%).
+
+Scan
+----
+
+Every flop except the two reset synchronizer flops of each domain at the
+top is a scan flop (ASAP7 ``SDFH``, which has only an inverted output, so
+chains invert). The flops are swapped for their scan twins after the
+floorplan and stitched by location after global placement by the project's
+own scripts. The tile has four chains of 3,710 or 3,711 flops. At the top,
+chain ``c`` enters at ``scan_in[c]``, passes a segment of top flops of
+group ``c / 8``, then tile ``c / 4``'s chain ``c mod 4``, and leaves
+through a top flop at ``scan_out[c]``. A chain and its tile chain share one
+shift clock, so no chain crosses a phase, and a lockup latch is added only
+where one would.
