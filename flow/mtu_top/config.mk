@@ -1,0 +1,100 @@
+# mtu_top in OpenROAD-flow-scripts on ASAP7
+
+MTU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MTU_TOP_FLOW := $(MTU_ROOT)/flow/mtu_top
+
+export DESIGN_NAME = mtu_top
+export DESIGN_NICKNAME = mtu_top
+export PLATFORM = asap7
+
+export WORK_HOME ?= $(MTU_ROOT)/build/mtu_top
+export NUM_CORES = 4
+
+# Sources and constraints
+# The tile and the SRAM come from their Liberty views, which synthesis reads
+# ahead of the RTL. The tile's own top is left out, because slang would
+# otherwise pass its LEAVES parameter to the Liberty cell.
+export VERILOG_FILES = $(filter-out %/mtu_tile.sv,$(sort $(wildcard $(MTU_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = mtu_tile fakeregfile_128x64
+export SDC_FILE = $(MTU_ROOT)/constraints/mtu_top_func.sdc
+export MTU_SDC_FILE = $(SDC_FILE)
+
+# Macros
+# The tile's views are its abstract, written from its placed database into
+# the top's own work area, one corner per session.
+export MTU_TILE_VIEWS ?= $(WORK_HOME)/tile_abstract
+MTU_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MTU_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MTU_SRAM_LEF) $(MTU_TILE_VIEWS)/mtu_tile.lef
+export ADDITIONAL_LIBS = $(MTU_SRAM_LIB) $(MTU_TILE_VIEWS)/mtu_tile_slow.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Corners
+# Synthesis maps at the slow corner. The SRAM has one typical view, which
+# serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MTU_SRAM_LIB) $(MTU_TILE_VIEWS)/mtu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MTU_SRAM_LIB) $(MTU_TILE_VIEWS)/mtu_tile_fast.lib
+
+# Synthesis
+# The stock adder map (FAx1, HAxp5) is slow on ASAP7, so ABC's speed script
+# maps the adders as well, over three Vts. LVT comes first and gives the
+# flops and clock buffers. The hierarchy is kept for the unit names and
+# flattened before the database, in the top's flow.mk.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export FOOTPRINT_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MTU_TOP_FLOW)/post_floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export POST_TAPCELL_TCL = $(MTU_TOP_FLOW)/post_tapcell.tcl
+export MTU_CLOCK_ENTRY = $(WORK_HOME)/floorplan/clock_entry.tcl
+export PDN_TCL = $(MTU_TOP_FLOW)/pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 32
+export SCAN_CLOCK_PORTS = scan_clk0 scan_clk1 scan_clk2 scan_clk3
+export SCAN_CLOCK_NAMES = shift_clk0 shift_clk1 shift_clk2 shift_clk3
+export SCAN_CLOCK_PHASES = 0 1.25 2.5 3.75
+export SCAN_FUNCTIONAL_CLOCK_PORTS = core_clk fabric_clk
+export SCAN_RESET_SYNC_FLOPS = 4
+export SCAN_BLOCK_MASTER = mtu_tile
+export SCAN_BLOCK_CHAINS = $(MTU_TILE_VIEWS)/scan_chains.txt
+
+# Placement
+# The chains and the test control trees are built on a first placement, in
+# the stage that places cells without pins. Timing-driven placement comes
+# through GLOBAL_PLACEMENT_ARGS, because GPL_TIMING_DRIVEN would first
+# remove every buffer, those trees' included.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MTU_TOP_FLOW)/post_global_place_skip_io.tcl
+export PRE_RESIZE_TCL = $(MTU_TOP_FLOW)/pre_resize.tcl
+export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
+
+# A repeater over the middle of a tile is 37 um from the nearest row, beyond
+# the legalizer's default reach of 100 rows.
+export PRE_DETAIL_PLACE_TCL = $(MTU_TOP_FLOW)/pre_detail_place.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement {27 54}
+export POST_DETAIL_PLACE_TCL = $(MTU_TOP_FLOW)/post_detail_place.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MTU_ROOT)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MTU_TOP_FLOW)/pre_final_report.tcl
