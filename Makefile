@@ -12,8 +12,13 @@ include flow/mtu_tile/flow.mk
 
 .PHONY: ci lock model-test bench bench-tile bench-top early-tile early-top floorplan-check
 
-# Continuous integration: lock, sources, benches, tile placement and early checks
-ci: lock model-test bench early-tile early-top floorplan-check
+# Continuous integration: lock, sources, benches and mutants, tile placement,
+# early checks. The tile is placed once, before anything that reads it, because
+# two flows in one work area overwrite each other's files.
+ci:
+	$(MAKE) lock model-test
+	$(MAKE) -j 3 bench-tile bench-top tile-place
+	$(MAKE) -j 3 early-tile floorplan-check early-top
 
 lock:
 	$(SIGNOFF) lock
