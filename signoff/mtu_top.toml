@@ -12,6 +12,12 @@ gds = "build/mtu_top/results/asap7/mtu_top/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
 
+# The hardened tile, by the placement-stage views that the top's flow writes
+[[macro]]
+name = "mtu_tile"
+lef = "build/mtu_top/tile_abstract/mtu_tile.lef"
+lib = { slow = "build/mtu_top/tile_abstract/mtu_tile_slow.lib", fast = "build/mtu_top/tile_abstract/mtu_tile_fast.lib", typical = "build/mtu_top/tile_abstract/mtu_tile_typical.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mtu_top_func.sdc"]
