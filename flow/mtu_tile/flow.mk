@@ -15,7 +15,9 @@ TILE_SCAN_REPLACE := $(TILE_ROOT)/flow/scripts/scan_replace.tcl
 # swaps in.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
-TILE_MAKE = cd $(TILE_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's stage rules leave side files (the stage SDCs) that later rules need,
+# so its make runs serially even inside a parallel build.
+TILE_MAKE = cd $(TILE_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_WORK) DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tile-synth tile-floorplan tile-place tile-clean

@@ -19,7 +19,7 @@ TOP_TILE_CHAINS := $(TOP_TILE_WORK)/results/asap7/mtu_tile/base/scan_chains.txt
 # flops and clock gates.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
-TOP_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(TOP_TILE_VIEWS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -32,7 +32,7 @@ TOP_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 # which write_timing_model would otherwise count into every arc of the view.
 TOP_ABSTRACT_WORK := $(TOP_TILE_VIEWS)/work
 TOP_ABSTRACT_RESULTS := $(TOP_ABSTRACT_WORK)/results/asap7/mtu_tile/base
-TOP_ABSTRACT_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ABSTRACT_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/mtu_tile/config.mk WORK_HOME=$(TOP_ABSTRACT_WORK) \
 	ABSTRACT_SOURCE=3_place
 
