@@ -60,4 +60,16 @@ record beside this table.
      - not routed
      - +7.5% from hold buffers
 
-Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial).
+   * - P1
+     - mtu_top
+     - 918582a
+     - detailed placement
+     - -2.9
+     - -5.3
+     - +12.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 20,197
+
+Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
+``top_place.rst`` (P1).

@@ -29,8 +29,10 @@ def unit_of(name, master, level):
         if name.startswith("tile_out"):
             return "output"
         return "other"
-    head = re.split(r"[./]", name)[0]
-    return re.sub(r"\[\d+\]", "", head)
+    parts = re.split(r"[./]", name)
+    if len(parts) == 1:
+        return "other"
+    return re.sub(r"\[\d+\]", "", parts[0])
 
 
 def dump(odb_path, out_path):

@@ -1,0 +1,84 @@
+Top placement at 1.25 ns (P1)
+=============================
+
+The top was synthesized with the tiles and SRAMs as black boxes and taken
+through floorplan, scan insertion (32 chains through the tiles) and
+placement on the placement-stage abstract of the tile, at the
+specification's clocks (``make top-place``). The RTL is that of commit
+918582a. The flow files were edited after this run (the floorplan script
+and the configuration, before they were committed in eacf8dd); a repeat
+with the committed flow was started but had not finished when this record
+was written, so P1's figures are those of the earlier flow files.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P1
+   * - die and core
+     - 276.5 x 681.5 um, 272.2 x 677.2 um
+   * - placed cells and area (taps, tiles and SRAMs aside)
+     - 109,831 cells, 20,197 um2
+   * - sequential cells (scan flops and clock gates)
+     - 35,675
+   * - SLVT share
+     - 10.6%
+   * - worst setup slack, func, SS (ideal clocks)
+     - -2.9 ps
+   * - total negative slack
+     - -5.3 ps
+   * - worst hold slack (ideal clocks)
+     - +12.4 ps
+
+The placed timing (``flow/scripts/report_placed.tcl``, func, SS, tile by
+its slow view, SRAM by its kit view)::
+
+    wns max -2.89
+    tns max -5.25
+    worst slack max -2.89
+    worst slack min 12.41
+
+The worst path starts at the write channel's ``wr_ready[0]`` with its 560
+ps budget, crosses the east strip through four buffers and ends at the
+drain's spare register enable::
+
+      560.0  560.0 v input external delay
+       62.4  622.4 v wr_ready[0] (in)
+      ...
+       22.4 1186.2 ^ channel[0].unit.drain._7970_/Y (OA21x2_ASAP7_75t_SL)
+                   -2.9   slack (VIOLATED)
+
+It is within the 62 ps allowed at placement. The fix for the next pass is
+to place the drain's write and spare registers beside the write pins, so
+that ``wr_ready`` fans out only across the east strip's own rows.
+
+``signoff run --early`` on the top's synthesized netlist passes lock, sdc,
+constrained and exceptions in every mode (128,470 timed endpoints, 20
+exceptions, every crossing bounded by a set_max_delay of 1.25 ns).
+
+.. image:: p1_top_place.png
+
+The picture shows the single column of eight tiles (grey, tile 0 at the
+north) with 10 um channels, the 32 SRAMs in two columns beside the tile
+rows with their pin edges facing the logic channel between them, the
+fill staging of the four channels in the west strip and the drains in the
+east strip (cyan), and the AHB-Lite registers and job control at the north
+(blue and green).
+
+Size against the plan
+---------------------
+
+The top's own logic is about 110,000 placed cells (78,000 after synthesis,
+yosys per unit: each channel 18,800 to 19,300 cells, of which the fill is
+9,900; the AHB-Lite registers 1,800; the job control 200). The locked
+planned size is 30,000 cells with a bar of 45,000, so the size check will
+fail; it stands in ``signoff/pending`` with this breakdown. The plan
+expected the top at 35,000 to 45,000 because of the 16,384 staging flops,
+and the other data registers that the specification's function needs
+(fill input and wait registers, drain registers, tag queues) add about
+12,000 more flops.
+
+Not run: clock tree synthesis, hold repair, routing and everything after.

@@ -14,16 +14,18 @@ The placed tile (run T3): leaf ports and leaf nodes at the west, the middle
 nodes, the root and the output unit at the east, and the M6 bands kept free
 for the top's routes (yellow).
 
-**Status: not signed off.** Both levels are at full size; the tile is placed
-at 1.25 ns, the top is being placed. No level has been routed or run through
-the whole `signoff`, so nothing below is a sign-off figure. Figures come from
-commit `COMMIT` and the runs named.
+**Status: not signed off.** Both levels are at full size and placed at the
+specification's clocks. No level has had its clock tree built, been routed or
+been run through the whole `signoff`, so nothing below is a sign-off figure.
+The figures come from the runs named, on the RTL of commit 918582a; the run
+records in `runs/` give each run's flow state.
 
 ## Targets and results
 
 | target (Hexham-MTU requirements, Targets) | limit | measured | run |
 |---|---|---|---|
 | core clock, tile, setup at SS (placement, ideal clocks) | 1.25 ns, 38 ps uncertainty, 5% OCV | +141 ps | T3 |
+| core clock, top, setup at SS (placement, ideal clocks) | 1.25 ns | -2.9 ps (within the 62 ps allowed at placement) | P1 |
 | shift and capture clocks, tile, setup at SS (placement) | 5 ns | +2733 ps, +2709 ps | T2 |
 | hold in every mode at FF | 0 ps | not closed: -49.9 ps after a trial clock tree | T1-CTS |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
@@ -33,24 +35,27 @@ commit `COMMIT` and the runs named.
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T3 |
 | SLVT share, tile | 28% of cells | 11.8% | T3 |
 | hold buffers, tile / top | 8% / 10% of cell area | not measured after a closed tree | |
-| top channels between tiles | 10 um | 9.996 um (floorplan) | top placement in progress |
+| top channels between tiles | 10 um | 10 um | P1 |
+| SLVT share, top | 28% of cells | 10.6% | P1 |
 | static IR drop at 1.25 x power, both workloads | 3% per rail (2.0% top, 0.4% tile) | not run | |
 | planned size, tile | 50,000 cells (bar 75,000) | 43,513 after synthesis | T2 |
-| planned size, top's own logic | 30,000 cells (bar 45,000) | about 78,000 (pending) | top synthesis |
+| planned size, top's own logic | 30,000 cells (bar 45,000) | about 78,000 after synthesis (pending) | P1 |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review record
 (`doc/`); the RTL of both levels; the reference model; both testbenches, which
 pass under `signoff` with mutants caught above the bars; the tile's
-constraints in all three modes and its flow through placement, with the
-project's own scan insertion (four chains of 3,711 flops) and the floorplan
-check.
+and top's constraints in all three modes and their flows through placement,
+with the project's own scan insertion (four chains of 3,711 flops in the
+tile, 32 chains through the tiles at the top) and the floorplan check;
+`signoff --early` passes at both levels.
 
 Open, each with its row in `signoff/pending` where `signoff` judges it:
 clock trees, hold, routing, GDS, the hand-off views and the whole sign-off at
-both levels; the top's placement; the top's cell count against the locked
-plan; IR drop; coverage; the gate-level scan shift simulation of the top.
+both levels; the top's cell count against the locked plan; IR drop;
+coverage; the gate-level scan shift simulation of the top (the tile's four
+chains were shifted through at gate level once, on a placed netlist).
 
 ## Using the repository
 
