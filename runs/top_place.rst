@@ -6,9 +6,9 @@ through floorplan, scan insertion (32 chains through the tiles) and
 placement on the placement-stage abstract of the tile, at the
 specification's clocks (``make top-place``). The RTL is that of commit
 918582a. The flow files were edited after this run (the floorplan script
-and the configuration, before they were committed in eacf8dd); a repeat
-with the committed flow was started but had not finished when this record
-was written, so P1's figures are those of the earlier flow files.
+and the configuration, before they were committed in eacf8dd), so P1's
+figures are those of the earlier flow files; the repeat with the committed
+flow is given at the end.
 
 Figures
 -------
@@ -71,14 +71,54 @@ east strip (cyan), and the AHB-Lite registers and job control at the north
 Size against the plan
 ---------------------
 
-The top's own logic is about 110,000 placed cells (78,000 after synthesis,
-yosys per unit: each channel 18,800 to 19,300 cells, of which the fill is
-9,900; the AHB-Lite registers 1,800; the job control 200). The locked
-planned size is 30,000 cells with a bar of 45,000, so the size check will
-fail; it stands in ``signoff/pending`` with this breakdown. The plan
-expected the top at 35,000 to 45,000 because of the 16,384 staging flops,
-and the other data registers that the specification's function needs
-(fill input and wait registers, drain registers, tag queues) add about
-12,000 more flops.
+The flow's synthesis gives the top's own logic 99,673 cells and 35,548
+flops, with the tiles and SRAMs as black boxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells
+     - flops
+   * - mtu_fill
+     - 4
+     - 44,220
+     - 21,492
+   * - mtu_drain
+     - 4
+     - 22,229
+     - 6,941
+   * - mtu_page_tracker
+     - 4
+     - 21,043
+     - 5,433
+   * - mtu_leaf_feed
+     - 32
+     - 9,795
+     - 1,120
+   * - mtu_ahb_regs
+     - 1
+     - 1,782
+     - 409
+   * - mtu_job_ctrl
+     - 1
+     - 350
+     - 133
+
+The locked planned size is 30,000 cells with a bar of 45,000, so the size
+check will fail; it stands in ``signoff/pending`` with this breakdown. The
+plan expected the top at 35,000 to 45,000 because of the 16,384 staging
+flops, and the other data registers that the specification's function
+needs (fill input and wait registers, drain registers, tag queues) add
+about 12,000 more flops.
+
+A repeat of ``make top-place`` with the committed flow, on a tile that had
+meanwhile grown to 203.9 x 83.2 um, gave a die of 292.5 x 746.3 um and
+-5.5 ps (TNS -57.6 ps, 22 endpoints, all in channel 0's drain behind
+``wr_ready``). Registering ``wr_ready`` in a skid stage, so that it reaches
+only a load enable, would remove that path. Its flow took 43 minutes at 4
+threads, 22 of them in timing-driven global placement. The scan_en tree
+still has 21 to 27 max-slew violations on its upper levels.
 
 Not run: clock tree synthesis, hold repair, routing and everything after.

@@ -30,6 +30,14 @@ sdc = ["constraints/mtu_top_shift.sdc"]
 name = "capture"
 sdc = ["constraints/mtu_top_capture.sdc"]
 
+# In func the scan outputs are live ports too, so they take the channels' budget
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

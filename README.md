@@ -39,7 +39,7 @@ records in `runs/` give each run's flow state.
 | SLVT share, top | 28% of cells | 10.6% | P1 |
 | static IR drop at 1.25 x power, both workloads | 3% per rail (2.0% top, 0.4% tile) | not run | |
 | planned size, tile | 50,000 cells (bar 75,000) | 43,513 after synthesis | T2 |
-| planned size, top's own logic | 30,000 cells (bar 45,000) | about 78,000 after synthesis (pending) | P1 |
+| planned size, top's own logic | 30,000 cells (bar 45,000) | 99,673 after synthesis (pending) | P1 |
 
 ## What is closed and what is open
 
