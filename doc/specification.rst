@@ -430,3 +430,25 @@ group ``c / 8``, then tile ``c / 4``'s chain ``c mod 4``, and leaves
 through a top flop at ``scan_out[c]``. A chain and its tile chain share one
 shift clock, so no chain crosses a phase, and a lockup latch is added only
 where one would.
+
+Top floorplan
+-------------
+
+The top is one column of the eight tiles, tile 0 at the north, with plain
+channels of 10 um between them that hold only crossing repeaters, so every
+group's data flows west to east across its own two tile rows. From the
+west: the read request and return pins beside the group, the fill staging
+and page trackers, the group's eight SRAMs in two columns (two per column
+per tile row, mirrored so that their pin edges face the logic channel
+between the columns), the leaf feeds in that channel, the tiles, the
+drains, and the write pins on the east edge beside the group. The AHB-Lite
+pins and the job control are at the north edge, and the clock ports with
+the five clock muxes sit together at mid-height on the west edge.
+
+The floorplan script computes the die from the tile's outline and the
+synthesized area of each strip. With the tile of run T1 (183.6 x 75.1 um)
+the die is 276.5 x 681.5 um (run P1): a tile pitch of 85.1 um, strips of
+37.6 um (west), 8.6 um (SRAM channel), 7.8 um (leaf feeds) and 13.0 um
+(east), and 4.3 um at the north. With the tile of run T3 (203.9 x 83.2 um)
+it grows to 292.5 x 746.3 um. Signals route up to M7; M8 and M9 carry the
+power mesh only.
