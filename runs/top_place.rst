@@ -4,8 +4,9 @@ Top placement at 1.25 ns (P1)
 The top was synthesized with the tiles and SRAMs as black boxes and taken
 through floorplan, scan insertion (32 chains through the tiles) and
 placement on the placement-stage abstract of the tile, at the
-specification's clocks (``make top-place``). The RTL is that of commit
-918582a. The flow files were edited after this run (the floorplan script
+specification's clocks (``make top-place``). The top's own RTL is that of
+commit 918582a; the tile abstract (183.6 x 75.1 um) came from the tile as
+placed in run T1, before its lanes were deepened. The flow files were edited after this run (the floorplan script
 and the configuration, before they were committed in eacf8dd), so P1's
 figures are those of the earlier flow files; the repeat with the committed
 flow is given at the end.
