@@ -73,7 +73,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mtu_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "mtu_tile"
   ],
   "platform": "asap7",
   "flow": {
