@@ -66,7 +66,9 @@ chains were shifted through at gate level once, on a placed netlist).
 | `make tile-place` | the tile from RTL to a placed database in `build/mtu_tile` |
 | `make top-place` | the top from RTL to a placed database in `build/mtu_top` |
 
-The test command is `.ci/run`. Tools needed: OpenROAD with
+The test command is `make ci`; `.ci/run` installs what it needs from Debian
+and calls it, with an empty home. It takes about an hour, most of it the
+tile's placement. Tools needed: OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Python 3, KLayout's Python module (`$PYTHON_EXE`, for pictures) and the
 installed `signoff` command, which is the project's sign-off; the project
