@@ -67,7 +67,7 @@ chains were shifted through at gate level once, on a placed netlist).
 | `make top-place` | the top from RTL to a placed database in `build/mtu_top` |
 
 The test command is `make ci`; `.ci/run` installs what it needs from Debian
-and calls it, with an empty home. It takes about an hour, most of it the
+and calls it, with an empty home. It takes about 40 minutes, most of it the
 tile's placement. Tools needed: OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Python 3, KLayout's Python module (`$PYTHON_EXE`, for pictures) and the
