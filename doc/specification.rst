@@ -305,7 +305,12 @@ of tile ``t`` starts at ``dst_base + 64 x run_length x t`` and advances by
 The staging buffers, the fill's input and wait registers, the tag queue,
 the tracker's per-leaf state and the drain registers are clock-gated by
 their load enables through ``mtu_clock_gate``, which saves about 16,000
-enable multiplexers over the top.
+enable multiplexers over the top. The drain's two data registers are the
+exception in part. ``wr_ready`` arrives from its port late in the cycle,
+while a clock gate's clock arrives early, so no gate enable depends on it.
+The spare data register's gate opens on every grant while the write
+register is full, and the write data register's gate on any beat to load,
+with ``wr_ready`` holding the write data by a multiplexer in a stall.
 
 Job control
 ~~~~~~~~~~~
@@ -515,3 +520,18 @@ The RTL is frozen at commit 918582a. The benches pass on it with 100% of
 lines and branches covered at both levels, and the tile is signed off on it
 (run T4). A later RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+     - reason
+   * - ``mtu_drain``
+     - ``wr_ready`` leaves the enables of the spare and write data clock
+       gates, and holds the write data by a multiplexer instead
+     - run C1: ``wr_ready[0]`` to the write gate's enable misses setup by
+       235.6 ps at the slow corner, since the gate's clock arrives 330 ps
+       ahead of the port reference

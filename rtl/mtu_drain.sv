@@ -253,9 +253,13 @@ module mtu_drain #(
   logic         spare_tile;
   logic         spare_clk;
 
+  // The data's clock gate opens for every grant while the write register is
+  // full, whatever wr_ready is, because wr_ready arrives late and a gate's
+  // clock is early. A beat written with wr_ready high is never read, since
+  // spare_valid stays low.
   mtu_clock_gate spare_gate (
     .clk         (clk),
-    .enable      (spare_load),
+    .enable      (granted & wr_valid),
     .test_enable (scan_en),
     .gated_clk   (spare_clk)
   );
@@ -287,15 +291,19 @@ module mtu_drain #(
   logic        write_tile;
   logic        write_clk;
 
+  // The write data's gate opens whenever a beat is there to load, and
+  // take_write holds the data in a stall, for the same reason.
   mtu_clock_gate write_gate (
     .clk         (clk),
-    .enable      (write_load),
+    .enable      (spare_valid | granted),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    wr_data <= ({512{spare_valid}} & spare_data) | new_data;
+    if (take_write) begin
+      wr_data <= ({512{spare_valid}} & spare_data) | new_data;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -23,7 +23,9 @@ from the runs named; `runs/` holds their records.
 **RTL freeze.** The RTL is frozen at commit 918582a. The tile was signed
 off on it, and the benches (with coverage at 100% of lines and branches at
 both levels) pass on it. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. One has been made since: the
+drain's data clock gates no longer take `wr_ready` (run C1, see the
+specification's RTL freeze section).
 
 ## Targets and results
 
