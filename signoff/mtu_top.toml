@@ -1,5 +1,6 @@
 # Hexham-MTU engine top: sign-off configuration
-include = "signoff/mtu_top.limits.toml"
+# The supply bumps are generated from the floorplan (make top-bumps).
+include = ["signoff/mtu_top.limits.toml", "signoff/mtu_top.power.toml"]
 design = "designs/mtu_top.json"
 patience = 4
 

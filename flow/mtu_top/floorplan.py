@@ -58,6 +58,10 @@ def parse_args():
     parser.add_argument("--tracks", required=True, help="the platform's make_tracks script")
     parser.add_argument("--utilization", type=float, default=0.55,
                         help="target utilization of the logic strips")
+    parser.add_argument("--east-utilization", type=float, default=0.30,
+                        help="target utilization of the drain strip")
+    parser.add_argument("--north", type=float, default=10.8,
+                        help="least height of the host strip, um")
     parser.add_argument("--channel", type=float, default=10.0,
                         help="widest channel between tiles, um")
     parser.add_argument("--halo", type=float, default=2.16, help="keep-out around macros, um")
@@ -249,14 +253,20 @@ def main():
     areas, swapped = strip_areas(db, block, args.scan_twin, nm)
     group_height = body / GROUPS
 
-    def strip(kind):
+    def strip(kind, utilization=args.utilization):
         area = max(areas[(kind, g)] for g in range(GROUPS))
-        return area * 1e6 / (args.utilization * group_height)
+        return area * 1e6 / (utilization * group_height)
 
     west = snap_up(strip("west"), CORE_X_GRID)
     feed = snap_up(strip("feed") + 2 * halo, CORE_X_GRID)
-    east = snap_up(strip("east") + halo, CORE_X_GRID)
+    east = snap_up(strip("east", args.east_utilization) + halo, CORE_X_GRID)
     middle = snap_up(args.middle * 1000, CORE_X_GRID)
+
+    # The drains take two tiles' output records and their write beats, with
+    # the hold and clock delay buffers that come after the tree, so their
+    # strip is sized at a lower utilization than the others. At 0.55 the
+    # drains spilled into the host strip over tile 0 and global routing
+    # overflowed there (run C1).
 
     # West to east, in die coordinates: fill strip, SRAM column A with its
     # pins east, the logic channel, SRAM column B with its pins west, the leaf
@@ -267,8 +277,8 @@ def main():
     core_width = snap_up(tile_x + tile_w + east - MARGIN_X, CORE_X_GRID)
 
     # North to south: the host strip, the columns, a halo
-    north = snap_up(max(areas["north"] * 1e6 / (args.utilization * core_width), 2 * halo),
-                    CORE_Y_GRID)
+    north = snap_up(max(areas["north"] * 1e6 / (args.utilization * core_width), 2 * halo,
+                        args.north * 1000), CORE_Y_GRID)
     core_height = snap_up(north + body + halo, CORE_Y_GRID)
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
     die_width = core_width + 2 * MARGIN_X
@@ -299,8 +309,9 @@ def main():
 
     # Pins
     # West and east pins sit beside their group's two tiles. The clock entry
-    # takes the west end of the channel between tiles 3 and 4, and the host
-    # pins the middle third of the north edge.
+    # takes the west end of the channel between tiles 3 and 4. The host pins
+    # sit on the north edge over the fill strip and the SRAM columns, clear
+    # of tile 0, whose M1 to M5 are blocked.
     tracks = read_tracks(args.tracks)
     edges = ports_by_edge(block)
     entry_low = tile_y[TILES // 2] + tile_h
@@ -339,7 +350,7 @@ def main():
         edge_pins(edges["west"][g], "M4", *spans[g], "west")
         edge_pins(edges["east"][g], "M4", *spans[g], "east")
     edge_pins(edges["entry"], "M4", entry_low, entry_high, "west")
-    edge_pins(edges["north"], "M5", core[0] + core_width / 3, core[2] - core_width / 3, "north")
+    edge_pins(edges["north"], "M5", core[0] + halo, tile_x - halo, "north")
 
     # Clock entry
     muxes = sorted(inst.getName() for inst in block.getInsts() if CLOCK_MUX_NAME.match(inst.getName()))

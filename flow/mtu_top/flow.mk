@@ -124,8 +124,10 @@ top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
+# Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.
 top-bumps: $(TOP_RESULTS)/2_floorplan.odb
 	openroad -python -exit $(TOP_ROOT)/scripts/bump_sources.py --odb $< --out $(TOP_WORK)/power
+	cp $(TOP_WORK)/power/power_sources.toml $(TOP_ROOT)/signoff/mtu_top.power.toml
 
 top-clean:
 	rm -rf $(TOP_WORK)
