@@ -59,7 +59,7 @@ top-synth: $(TOP_TILE_VIEWS)/mtu_tile.lef
 	     setattr -mod -unset keep_hierarchy; flatten; hierarchy -top mtu_top; \
 	     write_verilog -noattr -nohex -nodec $(TOP_NETLIST)"; \
 	fi
-	[ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_NETLIST) ] || $(TOP_MAKE) do-1_synth
+	[ $(TOP_RESULTS)/1_synth.odb -nt $(TOP_NETLIST) ] || { $(TOP_MAKE) do-1_synth; }
 
 # Floorplan
 # The die, macros, pins and channels come from the synthesized netlist. Flops
@@ -89,11 +89,12 @@ top-place: top-floorplan
 # These stages take the tile's views from MTU_TILE_VIEWS on make's command
 # line: first the views of the tile's clock tree, then its final views with
 # mtu_tile.gds for the merge. The tree and its repair run on four threads,
-# routing and the final stage on eight, fixed so that a rebuild repeats the
-# same wires.
+# detailed routing on twelve and the other stages on eight, fixed so that a
+# rebuild repeats the same wires.
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_CTS_CORES := 4
 TOP_ROUTE_CORES := 8
+TOP_DRT_CORES := 12
 TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -110,7 +111,8 @@ top-cts: top-place
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_route.tcl \
   $(TOP_FLOW)/post_global_route.tcl
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
-	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: top-cts
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/5_route.odb
