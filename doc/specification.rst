@@ -485,8 +485,13 @@ synthesized area of each strip. With the tile of run T1 (183.6 x 75.1 um)
 the die is 276.5 x 681.5 um (run P1): a tile pitch of 85.1 um, strips of
 37.6 um (west), 8.6 um (SRAM channel), 7.8 um (leaf feeds) and 13.0 um
 (east), and 4.3 um at the north. With the tile of run T3 (203.9 x 83.2 um)
-it grows to 292.5 x 746.3 um. Signals route up to M7; M8 and M9 carry the
-power mesh only.
+it grows to 292.5 x 746.3 um. In that floorplan (run C1) the drains
+overflowed their 12.1 um strip into the 4.3 um north strip over tile 0, and
+global routing did not converge there. The drain strip is therefore sized at
+30% utilization (21.6 um), the north strip is at least 10.8 um, and the
+AHB-Lite pins sit on the north edge over the fill strip and SRAM columns,
+clear of tile 0. The die is then 302.0 x 752.8 um (run C2). Signals route
+up to M7; M8 and M9 carry the power mesh only.
 
 Outlines
 --------
@@ -508,10 +513,10 @@ utilization that the floorplan scripts use, and can join the limits:
      - 52% of the core at the floorplan (scan twins counted), 57.6% routed
      - runs T3 and T4
    * - ``mtu_top``
-     - 288.14 x 741.96
-     - 292.46 x 746.28
-     - 49.8% of the area outside macros, halos and channels at the floorplan
-     - the top's floorplan with the T3 tile
+     - 297.65 x 748.44
+     - 301.97 x 752.76
+     - 41.0% of the area outside macros, halos and channels at the floorplan
+     - the top's floorplan of run C2, with the T3 tile
 
 RTL freeze
 ----------

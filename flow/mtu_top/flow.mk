@@ -89,12 +89,13 @@ top-place: top-floorplan
 # These stages take the tile's views from MTU_TILE_VIEWS on make's command
 # line: first the views of the tile's clock tree, then its final views with
 # mtu_tile.gds for the merge. The tree and its repair run on four threads,
-# detailed routing on twelve and the other stages on eight, fixed so that a
-# rebuild repeats the same wires.
+# routing and the final stage on eight, fixed so that a rebuild repeats the
+# same wires. At twelve threads detailed routing took 39 GB in its first
+# pass and was growing toward the machine's 48 GB (run R1).
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_CTS_CORES := 4
 TOP_ROUTE_CORES := 8
-TOP_DRT_CORES := 12
+TOP_DRT_CORES := 8
 TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'

@@ -15,7 +15,11 @@ global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations 400
-repair_timing_helper -hold
+
+# Hold is repaired after the tree only. On the global routes the repair
+# re-routed after every buffer and took about 20 endpoints a minute against
+# some 8,600, and on placement parasitics the detailed placement after it
+# stopped with signal 11 in the global router's callback (run R1).
 global_route -start_incremental
 detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
 global_route -end_incremental -congestion_report_file $congestion
