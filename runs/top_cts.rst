@@ -90,9 +90,10 @@ Global routing first overflowed (about 19,400 after 15 extra passes),
 mostly over tile 0 and the north strip, because the database's tile master
 came from the placement-stage abstract, which blocks M1 to M6 over the
 whole tile. A pre-route hook swaps in the obstructions of the tile's
-current LEF, with the M6 bands free; that global route was still running
-when this record was written, so the top has no routed database, GDS or
-sign-off run.
+current LEF, with the M6 bands free. That global route was stopped at its
+24th of 30 extra passes with about 20,800 overflow, nearly all over tile 0
+and the north strip, where the drains had spilled. Runs C2 and R1
+(``top_route.rst``) follow with a new floorplan.
 
 Scan
 ----
