@@ -29,10 +29,21 @@ def unit_of(name, master, level):
         if name.startswith("tile_out"):
             return "output"
         return "other"
+    if re.match(r"(clkbuf|clock_delay|macro_clock|clkload)", name):
+        return "clock"
+    if name.startswith("hold"):
+        return "hold buffer"
+    match = re.match(r"channel\[\d+\]\.unit\.(sram\[\d+\]\.feed|\w+)", name)
+    if match:
+        unit = match.group(1)
+        return "leaf feed" if unit.startswith("sram") else unit if unit in ("fill", "drain", "tracker") else "other"
+    if re.match(r"(group_clock|fabric_clock_mux|core_reset_sync|fabric_reset_sync|group_reset)", name):
+        return "clock"
     parts = re.split(r"[./]", name)
     if len(parts) == 1:
         return "other"
-    return re.sub(r"\[\d+\]", "", parts[0])
+    unit = re.sub(r"\[\d+\]", "", parts[0])
+    return unit if unit in ("ahb_regs", "job_ctrl") else "other"
 
 
 def dump(odb_path, out_path):
