@@ -90,15 +90,19 @@ First round
      - One 50 um array with VDD and VSS in a checkerboard, each bump as its
        footprint on the M9 straps. IR shares: 2.0% top and 0.4% tile at the
        workload's own power (3% at 1.25 times).
-     - IR runs of both workloads (not yet run); the floorplan check holds
-       the source list to the 50 um array
+     - IR runs of both workloads: the tile's pass (run T4); the top's shift
+       estimate on its unrouted database is 2.528% at 1.25 times power
+       against 2.5% (run R1); the top's functional run is not yet made.
+       The floorplan check holds the source list to the 50 um array
    * - DR-9
      - Four separately placed clock muxes grow unbalanced trees, so port
        registers of different groups miss the port skew bound.
      - medium
      - The four muxes sit together at the clock entry and drive matched
        trunks; the groups' mean port-register arrivals agree within 30 ps.
-     - clock check script after clock tree synthesis (not yet run)
+     - clock group report after clock tree synthesis: 7.6 ps apart at the
+       slow corner and 20.6 ps at the fast one (run C2), but 123.6 ps on
+       global-route parasitics, with group 0 late (run R1, open)
    * - DR-10
      - 50 ps hold at every SRAM input needs about five buffers per input,
        about 20% of the top's cell area with the write mask driven.
@@ -106,7 +110,8 @@ First round
      - Write mask tied to all ones; SRAM clock pins hung on the register
        tree after clock tree synthesis at an early offset of about 60 ps;
        hold buffers budgeted by cause.
-     - hold-buffer share script (not yet run)
+     - ``check_cells.py``: hold buffers at SRAM pins 0.06% of cell area,
+       4.40% in all (run R1); SRAM offsets 34 to 86 ps after the tree (C2)
    * - DR-11
      - The 16,384 staging flops and their selection alone exceed the
        requirements' estimate of 15,000 cells for the top's own logic.

@@ -93,5 +93,28 @@ record beside this table.
      - not routed
      - 7.1% hold buffers
 
+   * - C2
+     - mtu_top
+     - 062fb14
+     - clock tree and repair, new floorplan
+     - -1.9
+     - -1.9
+     - -85.6 (slow), -58.6 (fast)
+     - not run
+     - not routed
+     - 22,899; 4.41% hold buffers
+
+   * - R1
+     - mtu_top
+     - 062fb14
+     - global route; detailed routing stopped in its second pass
+     - +1.2 (global route)
+     - 0
+     - -187.4 (slow), -167.3 (fast), global route
+     - 0 (global route)
+     - 39,893 router violations after the first pass
+     - 22,912 at global route
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
-``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1).
+``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
+``top_route.rst`` (C2 and R1).

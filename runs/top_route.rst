@@ -1,0 +1,169 @@
+Top floorplan, clock tree and routing: runs C2 and R1
+=====================================================
+
+Run C2 rebuilt the top from synthesis with two changes that run C1 called
+for, and run R1 took it on through routing. Both use the committed flow
+with the tile's final views (run T4) from the clock tree on.
+
+.. image:: r1_top_grt.png
+   :width: 40%
+
+The top at R1's global route, cells coloured by unit: the fill (red) and
+page trackers (blue) west of the SRAM columns, the leaf feeds (pink) in the
+channel between the columns, the tiles (grey), the drains (green) in the
+east strip, hold buffers (orange) mostly beside the west edge's input pins,
+and the AHB-Lite registers at the north-west corner.
+
+Floorplan
+---------
+
+In C1 the drains of group 0 had spilled out of their 12.1 um strip into
+the 4.3 um north strip over tile 0, and the AHB-Lite pins stood on the
+north edge over tile 0, whose M1 to M5 are blocked. Global routing then
+overflowed by about 20,000, nearly all there. The floorplan script now
+sizes the drain strip at 30% utilization (21.6 um), gives the north strip
+at least 10.8 um, and puts the AHB-Lite pins over the fill strip and the
+SRAM columns. The die grew from 292.5 x 746.3 um to 302.0 x 752.8 um.
+
+A trial global route of the legalized placement before the tree (the
+platform's settings in a session of its own, not a flow stage) then had no
+overflow, and R1's global route after the tree had none either:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2129194        437033           20.53%             0 /  0 /  0
+   M3             2853093        916749           32.13%             0 /  0 /  0
+   M4             2170088        304900           14.05%             0 /  0 /  0
+   M5             2187372        430633           19.69%             0 /  0 /  0
+   M6             1753222        138212            7.88%             0 /  0 /  0
+   M7             2206116         66859            3.03%             0 /  0 /  0
+
+Drain clock gates
+-----------------
+
+C1's worst setup paths ran from ``wr_ready`` into the enables of the
+drains' data clock gates. A gate's clock arrived about 330 ps ahead of the
+port reference, which left 232 ps from the port for logic that took 470::
+
+   wr_ready[0] (in)                                    1577.9
+   channel[0].unit.drain.write_gate.icg/ENA            1966.6
+   data required time                                  1731.0
+   slack (VIOLATED)                                    -235.6
+
+The drain now opens those gates on any beat to load and holds the write
+data with ``wr_ready`` through a multiplexer (see the specification's RTL
+freeze section). The top bench, coverage and mutants pass on the change.
+
+Figures
+-------
+
+Flow figures at the slow corner unless marked, from the stage reports
+(``4_cts_timing.rpt``, ``5_1_grt_timing.rpt``, ``*_clock_groups.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C1 (after the tree)
+     - C2 (after the tree)
+     - R1 (global route)
+   * - setup WNS / TNS (ps)
+     - -256.9 / -8,614
+     - -1.9 / -1.9
+     - +1.2 / 0
+   * - hold WNS slow / fast (ps)
+     - -162.1 / -92.5
+     - -85.6 / -58.6
+     - -187.4 / -167.3
+   * - hold buffers
+     - 23,280 (7.1%)
+     - 13,838 (4.41%)
+     - 13,838 (4.40%)
+   * - groups' port-register means apart, slow / fast (ps)
+     - 15.4 / 41.2
+     - 7.6 / 20.6
+     - 123.6 / 112.5
+   * - overflow
+     - about 20,000, not converged
+     - not run
+     - 0
+
+The hold misses are on input ports and scan hops. Every channel input
+counts from one reference pin, a register of group 2 near the mean arrival,
+and the check takes that pin early and the capturing flop late, so the 5%
+OCV on some 790 ps of unshared clock path costs about 80 ps before any skew.
+After the tree the repair added 13,838 buffers and stopped with -85 ps on
+``scan_in[12]`` into a fill flop (RSZ-0064).
+
+On global-route parasitics group 0's tree is much slower than the others
+(port registers at 893 ps against 770 to 797 ps), which breaks the 30 ps
+balance of design review DR-9 that C2 met after the tree. Group 0 lies
+farthest from the clock entry, and its trunk's routes take lower, more
+resistive layers than the placement estimate assumes. A floor on the clock
+routing layers is the next change to try; it has not been run.
+
+Hold repair on the global routes took about 20 endpoints a minute against
+some 8,600, and on placement parasitics the detailed placement after it
+stopped with signal 11 in the router's callback. Hold is therefore
+repaired after the tree only. Detailed routing at twelve threads reached
+39 GB in its first pass, still growing, and was restarted at eight.
+
+Checks run on R1's netlist
+--------------------------
+
+``check_cells.py`` on ``5_1_grt.odb``: 132,422 standard cells, SLVT 9.3%,
+hold buffers 4.40% of cell area (scan SI 0.94%, port inputs 0.67%, SRAM
+pins 0.06%). ``check_chains.py``: 32 chains of 4,804 to 4,872 flops
+(1.42%), no lockup latch needed.
+``scan_flush.py`` on ``5_1_grt.odb`` with the final tile netlist (run
+T4) inside, the netlist that detailed routing takes::
+
+    scan_flush: 32 of 32 chains pass, 4936 shift cycles at 5.0 ns
+
+``ir_shift.py`` on ``5_1_grt.odb`` with the tile of run T4, the bumps of
+``signoff/mtu_top.power.toml`` and placement parasitics on the top's
+signal nets (an estimate, since the top is not routed):
+
+.. code-block:: text
+
+   level  net       mV  % at 1.0x  % at 1.25x  budget at 1.25x  result
+   tile   VDD     1.44      0.206       0.257             0.50  PASS
+   top    VDD    14.16      2.023       2.528             2.50  FAIL
+   top    VSS    13.74      1.962       2.453             2.50  FAIL
+   sum    VDD               2.228       2.785             3.00  PASS
+   sum    VSS               2.161       2.701             3.00  PASS
+
+The top's VDD share misses by 0.03 points, while the sum of both levels
+stays inside 3%. The top's shift power is 38.3 mW in its own cells, with
+the tiles at 18.2 mW each and the SRAMs at 1.5 mW (232 mW in all).
+
+.. image:: r1_top_ir_shift.png
+   :width: 40%
+
+Shift-workload drop of the top, VDD at the left and VSS at the right; red
+is the top's budget at 1.0 times power. The worst points lie along the
+die's south edge, below tile 7.
+
+Detailed routing
+----------------
+
+Detailed routing ran at eight threads from ``5_1_grt.odb``. Its first pass
+took 39 minutes and left 39,893 violations, mostly on M2 and M3 as in the
+tile (24,753 there after 27 minutes):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing     1029    867      0   2969      0    291      0    128
+   Recheck             45   8721      0   5332      0   1112      0    187
+   Short                0   3725    124   1354     40    328     42    186
+   eolKeepOut           0   7791      0   1591      0    699      0    135
+
+The router took 41.5 GB at its peak, against the machine's 48 GB, and about
+the same at twelve threads. Its second pass was still running when the
+work was landed, so R1 ends without a routed database.
+
+Not done in R1: detailed routing to the end, the final database, GDS, any
+sign-off run of the top, flat timing across the tiles and the functional
+IR drop of the top.
