@@ -109,9 +109,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(T
 top-cts: top-place
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_route.tcl \
-  $(TOP_FLOW)/post_global_route.tcl
+# Global and detailed routing are separate targets, so that detailed
+# routing, which takes hours here, restarts from the saved global route.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_route.tcl \
+  $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/config.mk
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -89,6 +89,8 @@ no specified behaviour can catch.
 | `make bench` | both testbenches under `signoff` |
 | `make tile-views` | the tile from RTL to GDS in `build/mtu_tile`, and its views for the top in `build/mtu_tile/views` |
 | `make top-place` | the top from RTL to a placed database in `build/mtu_top` |
+| `make top-route MTU_TILE_VIEWS=build/mtu_tile/views` | the top's clock tree, global route and detailed route against the tile's final views; detailed routing restarts from a saved global route |
+| `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff` on the tile and then the top, and the project's own checks |
 
 The test command is `make ci`; `.ci/run` installs what it needs from Debian
