@@ -107,7 +107,7 @@ record beside this table.
    * - R1
      - mtu_top
      - 062fb14
-     - global route; detailed routing stopped in its second pass
+     - global route; detailed routing stopped in its second pass (at 20%)
      - +1.2 (global route)
      - 0
      - -187.4 (slow), -167.3 (fast), global route

@@ -161,8 +161,9 @@ tile (24,753 there after 27 minutes):
    eolKeepOut           0   7791      0   1591      0    699      0    135
 
 The router took 41.5 GB at its peak, against the machine's 48 GB, and about
-the same at twelve threads. Its second pass was still running when the
-work was landed, so R1 ends without a routed database.
+the same at twelve threads. Its second pass was stopped at 20% with 32,150
+violations, after 11 minutes, to leave memory for the repository's own
+test run, so R1 ends without a routed database.
 
 Not done in R1: detailed routing to the end, the final database, GDS, any
 sign-off run of the top, flat timing across the tiles and the functional

@@ -103,9 +103,9 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Clock nets route on M5 to M7. On M2 and up, group 0's port registers came
-# 123.6 ps after the other groups' on global-route parasitics (run R1), and
-# 86.0 ps with the clocks on M5 to M7 in a global-route trial of the same tree.
+# Clock nets route on M5 to M7. On the platform's M4 to M7, group 0's port
+# registers came 123.6 ps after the other groups' on global-route parasitics
+# (run R1), and 86.0 ps with M5 to M7 in a global-route trial of the same tree.
 export MIN_CLK_ROUTING_LAYER = M5
 
 # The repair on the global routes runs in the hook, with its setup part

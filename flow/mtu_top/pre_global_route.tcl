@@ -30,3 +30,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "mtu_tile: $count tiles on the master from $lef"
+
+# Clock routing layers
+# The floorplan stage stored the platform's layers (clocks from M4), which
+# MIN_CLK_ROUTING_LAYER changes only for a new floorplan.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
