@@ -165,6 +165,11 @@ the same at twelve threads. Its second pass was stopped at 20% with 32,150
 violations, after 11 minutes, to leave memory for the repository's own
 test run, so R1 ends without a routed database.
 
+A second global route with the clocks on M5 to M7, set in the hook before
+global routing, also had no overflow (M6 demand 158,506 against 138,212,
+M4 286,674 against 304,900). Its repair and timing reports had not been
+written when the work was landed, so its clock balance is not known.
+
 Not done in R1: detailed routing to the end, the final database, GDS, any
 sign-off run of the top, flat timing across the tiles and the functional
 IR drop of the top.
