@@ -63,8 +63,12 @@ signoff:
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/mtu_tile.toml -j $(SIGNOFF_CORES)
 
-# From the clock tree on, the top reads the tile's final views.
+# The top's clock tree and routing read the views of the tile's clock tree
+# stage, as in run R2, so that the top starts before the tile is routed;
+# the final stage and sign-off read the tile's final views and GDS.
 signoff-top: tile-views
+	$(MAKE) tile-views-cts
+	$(MAKE) top-route MTU_TILE_VIEWS=$(TILE_VIEWS_CTS)
 	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
 	$(SIGNOFF) run signoff/mtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS)
 

@@ -115,6 +115,17 @@ record beside this table.
      - 39,893 router violations after the first pass
      - 22,912 at global route
 
+   * - R2
+     - mtu_top
+     - 062fb14
+     - whole flow rebuilt; clock tree against the tile's clock-tree views; global route; detailed routing limited to one pass
+     - +3.5 (global route)
+     - 0
+     - -88.7 (slow), -105.0 (fast), global route
+     - 0 (global route)
+     - detailed routing not finished at this commit
+     - 23,525 at global route
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2 and R1).
+``top_route.rst`` (C2, R1 and R2).

@@ -1,5 +1,5 @@
-Top floorplan, clock tree and routing: runs C2 and R1
-=====================================================
+Top floorplan, clock tree and routing: runs C2, R1 and R2
+=========================================================
 
 Run C2 rebuilt the top from synthesis with two changes that run C1 called
 for, and run R1 took it on through routing. Both use the committed flow
@@ -173,3 +173,86 @@ written when the work was landed, so its clock balance is not known.
 Not done in R1: detailed routing to the end, the final database, GDS, any
 sign-off run of the top, flat timing across the tiles and the functional
 IR drop of the top.
+
+Run R2: the whole flow on a new machine
+---------------------------------------
+
+R2 rebuilt both levels from an empty ``build/`` with the flow of this
+record's commit: the tile from RTL to its final views, and the top from
+synthesis on. The tile's flow repeated T4 step for step as far as it was
+compared (24,753 and 3,361 router violations after its first two passes,
+as in T4), and the top's synthesis, floorplan and placement repeated C2's:
+the same bump feed points (``make top-bumps`` rewrote
+``signoff/mtu_top.power.toml`` unchanged) and the same chains
+(``scan_chains.txt`` with the sha256 that ``doc/scan_chains_mtu_top.txt``
+names). Synthesis took 4.4 minutes and placement 53 (33 in timing-driven
+global placement) at four threads.
+
+Two things differ from R1:
+
+- The top's clock tree and routing read the tile's views of its clock
+  tree stage (``build/mtu_tile/views_cts``), so that the top did not wait
+  some two hours for the tile's detailed routing. ``make signoff`` now
+  does the same. These views put the tile's flops 40 ps or so later than
+  the routed tile does, and the top's tree was balanced against them.
+- The floorplan was written with ``MIN_CLK_ROUTING_LAYER = M5``, so clock
+  nets route on M5 to M7 from the start.
+
+.. image:: r2_top_grt.png
+   :width: 40%
+
+The top at R2's global route, coloured as above.
+
+Flow figures at the slow corner unless marked (``4_1_cts.log``,
+``5_1_grt.log``, ``5_1_grt_timing.rpt``, ``5_1_clock_groups.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2 after the tree
+     - R2 at global route
+   * - setup WNS / TNS (ps)
+     - -0.4 / -0.4
+     - +3.5 / 0
+   * - hold WNS / TNS slow (ps)
+     - -36.4 / -158.6
+     - -88.7 / -33,992
+   * - hold WNS / TNS fast (ps)
+     - -35.3 / -1,032
+     - -105.0 / -80,423
+   * - hold buffers
+     - 22,272 (6.91%)
+     - 22,272 (6.90%)
+   * - groups' port-register means apart, slow / fast (ps)
+     - 7.1 / 20.4
+     - 89.2 / 81.9
+   * - overflow
+     - not run
+     - 0
+   * - stage time
+     - 30.7 min (hold repair 11.3 min on 8,665 endpoints)
+     - 43.7 min (pin access 19.4, routing 14.2, repair 7.2)
+
+Against the tile's clock-tree views the hold repair after the tree needed
+22,272 buffers, against 13,838 in C2 with the tile's final views, and left
+-36 ps where C2 left -86 ps. With the clocks on M5 to M7, hold at global
+route is -88.7 ps (R1: -187.4 ps), but group 0's tree is still late: its
+port registers average 834.4 ps against 745.2 to 763.6 ps for groups 1 to 3,
+and its registers spread from 743 to 883 ps. Global routing needed its
+extra rip-up passes to reach zero overflow; resources used were M2 20.8%,
+M3 32.9%, M4 14.2%, M5 19.6%, M6 8.7%, M7 2.5%, with 1,612 mm of wire on
+145,561 nets.
+
+``check_cells.py`` on R2's ``5_1_grt.odb``: 140,841 standard cells,
+SLVT 8.7%, hold buffers 6.90% of cell area (scan SI 1.26%, D from a port
+1.92%, SRAM pins 0.08%, other D 0.42%, other 3.23%, the last mostly
+buffers feeding buffers of the same chains). ``check_chains.py``: 32 chains
+of 4,804 to 4,872 flops (1.42%).
+
+R2's detailed routing ran at the same time as the tile's. Together they
+needed some 60 GB, the machine went into swap, and after 15 minutes the
+top's first pass had reached 20% while the tile's second pass had
+slowed to about a third of its pace. The top's router was stopped and
+restarted alone after the tile's, with ``TOP_DRT_END_ITER = 1``: one pass,
+whose violations stay in the routed database.

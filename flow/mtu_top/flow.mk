@@ -89,13 +89,23 @@ top-place: top-floorplan
 # These stages take the tile's views from MTU_TILE_VIEWS on make's command
 # line: first the views of the tile's clock tree, then its final views with
 # mtu_tile.gds for the merge. The tree and its repair run on four threads,
-# routing and the final stage on eight, fixed so that a rebuild repeats the
-# same wires. At twelve threads detailed routing took 39 GB in its first
-# pass and was growing toward the machine's 48 GB (run R1).
+# global routing and the final stage on eight, and detailed routing on
+# twelve, each count fixed so that a rebuild repeats the same wires.
+# Detailed routing took about 41 GB in its first pass at eight threads and
+# about the same at twelve (run R1), so nothing else of that size may run
+# beside it: with the tile's detailed routing (18 GB) at the same time, run
+# R2 went into swap and both slowed to a crawl.
+# Detailed routing stops after TOP_DRT_END_ITER passes. Its first pass takes
+# about 40 minutes after 15 to 20 minutes of pin access, and left 39,893
+# violations in run R1, so the top's routed database keeps the violations
+# of that pass for now, and sign-off's DRC lists them. The default of 64
+# passes routes it clean, at a cost of several hours that has not been
+# measured.
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_CTS_CORES := 4
 TOP_ROUTE_CORES := 8
-TOP_DRT_CORES := 8
+TOP_DRT_CORES := 12
+TOP_DRT_END_ITER := 1
 TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -116,7 +126,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_rout
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_DRT_CORES) do-5_2_route
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_DRT_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITER) do-5_2_route
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: top-cts
