@@ -102,7 +102,9 @@ First round
        trunks; the groups' mean port-register arrivals agree within 30 ps.
      - clock group report after clock tree synthesis: 7.6 ps apart at the
        slow corner and 20.6 ps at the fast one (run C2), but 123.6 ps on
-       global-route parasitics, with group 0 late (run R1, open)
+       global-route parasitics, with group 0 late (run R1, open); with the
+       clocks on M5 to M7, 7.1 ps after the tree and 89.2 ps at global
+       route (run R2, open)
    * - DR-10
      - 50 ps hold at every SRAM input needs about five buffers per input,
        about 20% of the top's cell area with the write mask driven.
@@ -111,7 +113,9 @@ First round
        tree after clock tree synthesis at an early offset of about 60 ps;
        hold buffers budgeted by cause.
      - ``check_cells.py``: hold buffers at SRAM pins 0.06% of cell area,
-       4.40% in all (run R1); SRAM offsets 34 to 86 ps after the tree (C2)
+       4.40% in all (run R1); SRAM offsets 34 to 86 ps after the tree (C2);
+       0.08% and 6.90% in all with the tree balanced against the tile's
+       clock-tree views (run R2)
    * - DR-11
      - The 16,384 staging flops and their selection alone exceed the
        requirements' estimate of 15,000 cells for the top's own logic.
