@@ -250,9 +250,18 @@ SLVT 8.7%, hold buffers 6.90% of cell area (scan SI 1.26%, D from a port
 buffers feeding buffers of the same chains). ``check_chains.py``: 32 chains
 of 4,804 to 4,872 flops (1.42%).
 
+``scan_flush.py`` on R2's ``5_1_grt.odb`` with the tile's ``5_1_grt.odb``
+inside (the netlists that detailed routing takes; 15.5 minutes at four
+jobs)::
+
+    scan_flush: 32 of 32 chains pass, 4936 shift cycles at 5.0 ns
+
 R2's detailed routing ran at the same time as the tile's. Together they
 needed some 60 GB, the machine went into swap, and after 15 minutes the
-top's first pass had reached 20% while the tile's second pass had
-slowed to about a third of its pace. The top's router was stopped and
-restarted alone after the tile's, with ``TOP_DRT_END_ITER = 1``: one pass,
-whose violations stay in the routed database.
+top's first pass had reached 20% while the tile's second pass had slowed
+to a crawl (about 50 minutes, against some 30 alone). The top's router was
+stopped and restarted with ``TOP_DRT_END_ITER = 1``: one pass, whose
+violations stay in the routed database. From then on the two routers were
+run one at a time, each paused (SIGSTOP) while the other ran. At the time
+of this record the tile's third pass was 60% done and the top's single
+pass 30%; neither had finished.
