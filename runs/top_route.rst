@@ -260,8 +260,28 @@ R2's detailed routing ran at the same time as the tile's. Together they
 needed some 60 GB, the machine went into swap, and after 15 minutes the
 top's first pass had reached 20% while the tile's second pass had slowed
 to a crawl (about 50 minutes, against some 30 alone). The top's router was
-stopped and restarted with ``TOP_DRT_END_ITER = 1``: one pass, whose
+stopped and restarted with ``TOP_DRT_END_ITER = 1``, meant as one pass whose
 violations stay in the routed database. From then on the two routers were
 run one at a time, each paused (SIGSTOP) while the other ran. At the time
-of this record the tile's third pass was 60% done and the top's single
-pass 30%; neither had finished.
+R2's first pass of the top ran from 22:59 to 00:28, most of it with the
+tile's router paused: 87.7 minutes, 12 h 11 min of CPU, 43.6 GB at its
+peak (with about 16 GB of swap in use), and 42,020 violations, again
+mostly on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    479      0    312      0
+   EOL                  0   1338      0    581      0    173      0     18
+   Metal Spacing     1074    902      0   3040      0    208      0    149
+   Recheck             46   8968      0   5572      0   1257      0    285
+   Short                0   3936    133   1383     38    198     47    238
+   eolKeepOut           0   8187      0   1772      0    755      0    111
+
+The wire is 1,342 mm (M3 553 mm, M2 218, M4 216, M5 241, M6 82, M7 31)
+with 1,536,741 vias. ``-droute_end_iter 1`` did not stop the router after
+this pass: it went on into a second one, so the option counts the last
+pass from zero. A single pass would take ``TOP_DRT_END_ITER = 0``, which
+has not been tried. At the time of this record the top's second pass was
+running and the tile's router was paused in its third pass; neither had
+finished, so R2 has no routed database of either level.

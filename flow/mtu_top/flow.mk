@@ -95,12 +95,13 @@ top-place: top-floorplan
 # about the same at twelve (run R1), so nothing else of that size may run
 # beside it: with the tile's detailed routing (18 GB) at the same time, run
 # R2 went into swap and both slowed to a crawl.
-# Detailed routing stops after TOP_DRT_END_ITER passes. Its first pass takes
-# about 40 minutes after 15 to 20 minutes of pin access, and left 39,893
-# violations in run R1, so the top's routed database keeps the violations
-# of that pass for now, and sign-off's DRC lists them. The default of 64
-# passes routes it clean, at a cost of several hours that has not been
-# measured.
+# Detailed routing stops after pass TOP_DRT_END_ITER, counted from zero:
+# with 1, run R2's router went on into its second pass. The first pass took
+# 88 minutes at twelve threads after 15 to 20 minutes of pin access, and
+# left 42,020 violations (R2), so the top's routed database keeps the
+# violations of its last pass for now, and sign-off's DRC lists them. The
+# default of 64 passes routes it clean, at a cost of many hours that has
+# not been measured.
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_CTS_CORES := 4
 TOP_ROUTE_CORES := 8
