@@ -18,9 +18,10 @@ gives SIGNOFF PASS on the routed tile of run T4 (commit a617088, RTL of
 commit 918582a). `mtu_top` is not signed off. Run R2 rebuilt both levels
 from an empty `build/` (RTL of commit 062fb14): the top's clock tree is
 built, global routing has no overflow and setup is met in the flow's
-estimate, but hold is open, and detailed routing of the top is limited to
-one pass and had not finished when this README was written, so the top has
-no routed database, GDS or sign-off run at this commit. The figures below
+estimate, but hold is open. The top's first detailed routing pass left
+42,020 violations; its second had not finished when this README was
+written, so the top has no routed database, GDS or sign-off run at this
+commit. The figures below
 come from the runs named (C2 and R1 used the flow of commit 2f38413, R2 the
 flow of the commit that adds its record); `runs/` holds their records.
 
@@ -78,8 +79,8 @@ the top's hold (on channel inputs and scan hops, counted from one reference
 pin with 5% OCV) and the lateness of group 0's clock tree on routed
 parasitics (about 85 ps in R2); the top's tree, balanced against the tile's
 clock-tree views rather than its final ones; the top's detailed routing,
-which stops after one pass and keeps that pass's violations, its GDS and
-its whole sign-off; flat timing
+which stops early and keeps its last pass's violations (42,020 after the
+first pass of R2), its GDS and its whole sign-off; flat timing
 across the tiles and the top's functional IR drop, which need a routed top;
 the top's shift IR drop, whose estimate misses the top's share by 0.03
 points; the top's cell count against the locked plan; surviving mutants that
@@ -94,7 +95,7 @@ no specified behaviour can catch.
 | `make tile-views` | the tile from RTL to GDS in `build/mtu_tile`, and its views for the top in `build/mtu_tile/views` |
 | `make top-place` | the top from RTL to a placed database in `build/mtu_top` |
 | `make tile-views-cts` | the tile's views from its clock tree stage, in `build/mtu_tile/views_cts` |
-| `make top-route MTU_TILE_VIEWS=build/mtu_tile/views_cts` | the top's clock tree, global route and detailed route (one pass, `TOP_DRT_END_ITER`) against the tile's clock-tree views, as in run R2; detailed routing restarts from a saved global route |
+| `make top-route MTU_TILE_VIEWS=build/mtu_tile/views_cts` | the top's clock tree, global route and detailed route (passes 0 to `TOP_DRT_END_ITER`) against the tile's clock-tree views, as in run R2; detailed routing restarts from a saved global route |
 | `make top-final MTU_TILE_VIEWS=build/mtu_tile/views` | the top's final database and GDS, with the tile's final views and GDS |
 | `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff` on the tile and then the top, and the project's own checks |
