@@ -118,12 +118,12 @@ record beside this table.
    * - R2
      - mtu_top
      - 062fb14
-     - whole flow rebuilt; clock tree against the tile's clock-tree views; global route; first detailed routing pass
+     - whole flow rebuilt; clock tree against the tile's clock-tree views; global route; two detailed routing passes and fill, no final stage
      - +3.5 (global route)
      - 0
      - -88.7 (slow), -105.0 (fast), global route
      - 0 (global route)
-     - 42,020 router violations after the first pass
+     - 4,246 router violations after the second pass (42,020 after the first)
      - 23,525 at global route
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),

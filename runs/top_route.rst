@@ -282,6 +282,35 @@ The wire is 1,342 mm (M3 553 mm, M2 218, M4 216, M5 241, M6 82, M7 31)
 with 1,536,741 vias. ``-droute_end_iter 1`` did not stop the router after
 this pass: it went on into a second one, so the option counts the last
 pass from zero. A single pass would take ``TOP_DRT_END_ITER = 0``, which
-has not been tried. At the time of this record the top's second pass was
-running and the tile's router was paused in its third pass; neither had
-finished, so R2 has no routed database of either level.
+has not been tried.
+
+The tile's router, paused in its third pass, was stopped for good at 00:41
+with 21.7 of the 24 GB of swap in use, to keep the top's router clear of
+the kernel's out-of-memory killer. R2 therefore has no routed tile, and no
+tile views or GDS for the top's final stage.
+
+The top's second pass took 75 minutes (14 h 3 min of CPU, 47.8 GB at its
+peak) and left 4,246 violations; the router then stopped, as set, and the
+flow wrote the routed database with fill (``5_route.odb``, 01:43):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    162      0     48      0
+   EOL                  0    151      0     76      0     23      0      5
+   Metal Spacing      320     52      0   1006      0     25      0      5
+   Recheck             13    430      0    297      0     30      0      1
+   Short                0    110      7    213      2     27      0      1
+   eolKeepOut           0    804      0    291      0     91      0     24
+
+The wire is 1,336 mm with 1,496,304 vias.
+
+.. image:: r2_top_route.png
+   :width: 40%
+
+R2's routed top with fill (filler cells in light green), coloured as above.
+
+Not done in R2: further routing passes, the final database and GDS (the
+tile's final views and GDS were not built), any sign-off run of the top,
+flat timing, the top's functional IR drop, and the checks of
+``make checks-top`` on a final database.

@@ -18,10 +18,10 @@ gives SIGNOFF PASS on the routed tile of run T4 (commit a617088, RTL of
 commit 918582a). `mtu_top` is not signed off. Run R2 rebuilt both levels
 from an empty `build/` (RTL of commit 062fb14): the top's clock tree is
 built, global routing has no overflow and setup is met in the flow's
-estimate, but hold is open. The top's first detailed routing pass left
-42,020 violations; its second had not finished when this README was
-written, so the top has no routed database, GDS or sign-off run at this
-commit. The figures below
+estimate, but hold is open. Detailed routing stopped, as set, after two
+passes with 4,246 violations (42,020 after the first), and the tile of
+the same rebuild was not finished, so the top has no final database, GDS
+or sign-off run at this commit. The figures below
 come from the runs named (C2 and R1 used the flow of commit 2f38413, R2 the
 flow of the commit that adds its record); `runs/` holds their records.
 
@@ -79,8 +79,8 @@ the top's hold (on channel inputs and scan hops, counted from one reference
 pin with 5% OCV) and the lateness of group 0's clock tree on routed
 parasitics (about 85 ps in R2); the top's tree, balanced against the tile's
 clock-tree views rather than its final ones; the top's detailed routing,
-which stops early and keeps its last pass's violations (42,020 after the
-first pass of R2), its GDS and its whole sign-off; flat timing
+which stops early and keeps its last pass's violations (4,246 after the
+second pass of R2), its GDS and its whole sign-off; flat timing
 across the tiles and the top's functional IR drop, which need a routed top;
 the top's shift IR drop, whose estimate misses the top's share by 0.03
 points; the top's cell count against the locked plan; surviving mutants that
