@@ -96,10 +96,11 @@ top-place: top-floorplan
 # beside it: with the tile's detailed routing (18 GB) at the same time, run
 # R2 went into swap and both slowed to a crawl.
 # Detailed routing stops after pass TOP_DRT_END_ITER, counted from zero:
-# with 1, run R2's router went on into its second pass. The first pass took
-# 88 minutes at twelve threads after 15 to 20 minutes of pin access, and
-# left 42,020 violations (R2), so the top's routed database keeps the
-# violations of its last pass for now, and sign-off's DRC lists them. The
+# with 1, run R2's router ran two passes. The first took 88 minutes at
+# twelve threads after 15 to 20 minutes of pin access and left 42,020
+# violations, the second 75 minutes and 4,246. The top's routed database
+# keeps the violations of its last pass for now, and sign-off's DRC lists
+# them. The
 # default of 64 passes routes it clean, at a cost of many hours that has
 # not been measured.
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
