@@ -310,7 +310,25 @@ The wire is 1,336 mm with 1,496,304 vias.
 
 R2's routed top with fill (filler cells in light green), coloured as above.
 
-Not done in R2: further routing passes, the final database and GDS (the
-tile's final views and GDS were not built), any sign-off run of the top,
+The flow's final report stage (``do-finish``, run by hand with the tile's
+clock-tree views, so without GDS) extracted the routed top and gave, from
+``post_final_report.tcl``:
+
+.. code-block:: text
+
+   slow setup worst    -31.8 ps total    -1570.1 ps
+   slow hold  worst    -77.8 ps total    -2377.2 ps
+   fast setup worst    200.7 ps total        0.0 ps
+   fast hold  worst    -79.2 ps total   -30752.9 ps
+   groups slow port register means spread 73.9 ps
+   groups fast port register means spread 72.5 ps
+
+Group 0's port registers average 754.3 ps at the slow corner against 680.3
+to 696.2 ps for groups 1 to 3. These figures come from a layout with 4,246
+router violations and from the tile's clock-tree views; they are the
+flow's, not sign-off's.
+
+Not done in R2: further routing passes, GDS (the tile's final views and
+GDS were not built), any sign-off run of the top,
 flat timing, the top's functional IR drop, and the checks of
 ``make checks-top`` on a final database.

@@ -38,9 +38,9 @@ specification's RTL freeze section).
 |---|---|---|---|
 | core clock, tile, setup over every mode and corner (sign-off) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4 |
 | hold, tile, every mode and corner (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4 |
-| core clock, top, setup at SS (flow estimate) | 1.25 ns | -0.4 ps after the tree; +3.5 ps at global route | R2 |
-| hold, top (flow estimate) | 0 ps | -36.4 ps SS, -35.3 ps FF after the tree; -88.7 ps SS, -105.0 ps FF at global route | R2 |
-| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 7.1 ps SS, 20.4 ps FF after the tree; 89.2 ps SS, 81.9 ps FF at global route | R2 |
+| core clock, top, setup at SS (flow estimate) | 1.25 ns | -0.4 ps after the tree; +3.5 ps at global route; -31.8 ps routed and extracted (4,246 router violations) | R2 |
+| hold, top (flow estimate) | 0 ps | -36.4 ps SS, -35.3 ps FF after the tree; -88.7 ps SS, -105.0 ps FF at global route; -77.8 ps SS, -79.2 ps FF routed and extracted | R2 |
+| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 7.1 ps SS, 20.4 ps FF after the tree; 89.2 ps SS, 81.9 ps FF at global route; 73.9 ps SS, 72.5 ps FF routed | R2 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.298 | top testbench `random_rate` |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
