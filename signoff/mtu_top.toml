@@ -51,6 +51,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Ports that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hsize", "ahb_hburst", "ahb_hprot"]
+reason = "Hexham-MTU interface, section AHB-Lite slave: registers are addressed by ahb_haddr[7:2] within the slave's select, a transfer is recognized by ahb_htrans[1] alone, every access is taken as a word access, and ahb_hburst and ahb_hprot are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp", "rd_req_addr[0]", "rd_req_addr[1]", "rd_req_addr[2]", "rd_req_addr[3]", "rd_req_addr[4]", "rd_req_addr[5]", "rd_req_addr[40]", "rd_req_addr[41]", "rd_req_addr[42]", "rd_req_addr[43]", "rd_req_addr[44]", "rd_req_addr[45]", "rd_req_addr[80]", "rd_req_addr[81]", "rd_req_addr[82]", "rd_req_addr[83]", "rd_req_addr[84]", "rd_req_addr[85]", "rd_req_addr[120]", "rd_req_addr[121]", "rd_req_addr[122]", "rd_req_addr[123]", "rd_req_addr[124]", "rd_req_addr[125]", "wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]", "wr_addr[5]", "wr_addr[40]", "wr_addr[41]", "wr_addr[42]", "wr_addr[43]", "wr_addr[44]", "wr_addr[45]", "wr_addr[80]", "wr_addr[81]", "wr_addr[82]", "wr_addr[83]", "wr_addr[84]", "wr_addr[85]", "wr_addr[120]", "wr_addr[121]", "wr_addr[122]", "wr_addr[123]", "wr_addr[124]", "wr_addr[125]"]
+reason = "read and write addresses are byte addresses of 64-byte beats, so bits 5:0 of each channel's address are 0, and the slave adds no error response, so ahb_hresp is always OKAY (Hexham-MTU interface, sections Top level ports and AHB-Lite slave)"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "mtu_drain"
@@ -66,3 +77,55 @@ reason = "CHECK follows IDLE by one cycle and IDLE takes a descriptor only with 
 module = "mtu_job_ctrl"
 text = ["default: begin"]
 reason = "The state register has six codes in three bits and the two spare codes are never entered from reset."
+
+# Clock-domain crossings between the host (fabric_clk) and the core
+# (core_clk), after the architecture plan's sections Top (resets) and
+# Clocks and modes: a four-phase request and acknowledge handshake carries
+# each descriptor in and each result out, every level in it passes a
+# two-flop synchronizer, and the descriptor is held, qualified data.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_regs.desc_req", "ahb_regs.result_ack", "job_ctrl.desc_ack", "job_ctrl.result_req", "job_ctrl.tag_error", "job_ctrl.core_alive"]
+modes = ["func"]
+reason = "handshake levels and the core's status levels, each into a two-flop synchronizer (mtu_sync) of the far domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_regs.entry0"]
+to = ["job_ctrl.job_src_base", "job_ctrl.job_dst_base", "job_ctrl.job_run_length", "job_ctrl.run_count"]
+modes = ["func"]
+reason = "the descriptor at the head of the host's queue is held while desc_req is high; the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["job_ctrl.result_code"]
+to = ["ahb_regs.ahb_hrdata", "ahb_regs.done_count", "ahb_regs.events"]
+modes = ["func"]
+reason = "the result code is held while result_req is high; the host reads it only with the synchronized request (result_taken)"
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_regs.ahb_hrdata"]
+to = ["tile[*].unit.scan_in"]
+modes = ["func"]
+reason = "a scan path: the top flop ends a top segment of a scan chain, and the tile reads scan_in only while scan_en is 1, which the functional mode holds at 0; the scan shift simulation covers it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_reset_sync.stage1", "core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["fabric_reset_sync.stage1", "fabric_reset_sync.stage2"]
+modes = ["func"]
+reason = "the host reset is asserted asynchronously and released through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed (test_mode selects the raw reset), so that the tester drives the resets directly and changes them only while capture_clk is still"

@@ -560,6 +560,8 @@ module mtu_top_tb;
     end else if (core_low_edges > 0) begin
       core_low_edges = 0;
       core_release_cycle = core_cycle;
+      if (core_reset_acted)
+        $asserton;
     end
 
     checks = core_reset_acted && core_rst_n;
@@ -1787,8 +1789,11 @@ module mtu_top_tb;
   endtask
 
   // run control
+  // The tiles' own assertions read their state from the first clock edge. A gate-level run
+  // starts every register at random, so the assertions wait for the first core reset.
   initial begin
     real period_ns;
+    $assertoff;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
