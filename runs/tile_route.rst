@@ -143,3 +143,18 @@ VSS at 1.25 times its 18.2 mW, against 0.5%:
    :width: 100%
 
 VDD at the left, VSS at the right; red would be the tile's budget.
+
+Run R2: the tile rebuilt
+------------------------
+
+Run R2 rebuilt the tile from an empty ``build/`` on a new machine with the
+flow and RTL of T4 (``make tile-views``). Every stage repeated T4's: the
+router's passes left 24,753, 3,361, 2,526, 40, 9, 9 and 0 violations, and
+the flow's final report again gave -21.8 ps on the scan_en paths that
+only the flow's SDC times. Detailed routing took 4 h 14 min at eight
+threads (T4: 1 h 59 min), with a peak of 21.1 GB. It was restarted from
+the saved global route, after a first attempt beside the top's detailed
+routing had gone into swap and been stopped in its third pass, and it
+then shared the machine with sign-off runs of the top on up to six other
+cores, so its time is no measure of the flow. The final views in
+``build/mtu_tile/views`` were written one corner per session as before.

@@ -332,3 +332,103 @@ Not done in R2: further routing passes, GDS (the tile's final views and
 GDS were not built), any sign-off run of the top,
 flat timing, the top's functional IR drop, and the checks of
 ``make checks-top`` on a final database.
+
+R2's top against sign-off
+-------------------------
+
+With the tile's final views and GDS written (see the tile's record), the
+top's GDS was merged from R2's routed database by the flow's ``do-gds``
+alone. The final database had been written earlier by ``do-finish`` with
+the tile's clock-tree views; the views change only that stage's reports,
+so it was not run again. ``make top-final`` runs both stages.
+
+``signoff run signoff/mtu_top.toml`` was then run in parts, each with its
+own output folder, because a whole run takes longer than was left: the
+checks of constraints (sdc, constrained, exceptions) and clocks audit each
+of the top's 4,590 ports and took about 2 h 35 min per mode at one thread.
+The first two parts read the tile's clock-tree views, the third its final
+views and GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - tile views
+     - checks
+     - result
+   * - 1
+     - clock tree
+     - structure, crossings
+     - failed until the crossings and the unused host and address bits were
+       listed with their reasons; then both pass
+   * - 1
+     - clock tree
+     - placement, grid, macros, parasitics, corners
+     - pass
+   * - 1
+     - clock tree
+     - slack, electrical
+     - fail, see below
+   * - 2
+     - (RTL of the tiles)
+     - gatesim
+     - failed while the tiles' assertions judged the random start state;
+       24 of 24 pass once the top bench holds them until the first core
+       reset
+   * - 2
+     - (RTL of the tiles)
+     - equiv, rtl, size
+     - fail (see below); size is open as before
+   * - 1
+     - clock tree
+     - routing
+     - fails: 3,429 rule violations (see below)
+   * - 3
+     - final
+     - macros, power, ir, drc, lvs, corners, parasitics, slack, electrical
+     - see below
+
+Parts 1 and 2 used the layout of this record and the pending list of the
+commits that add it. The checks of constraints and clocks (part 1) had not
+finished on the third mode when this record was written, and ``levels``,
+``goals`` and ``record`` have not been run on the top. The benches,
+coverage and mutants run in CI.
+
+Sign-off's own extraction and timing on the routed top, with the tile's
+clock-tree Liberty (part 1), in the ``func`` mode:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.044532 ns, wr_ready[3] to channel[3].unit.drain.wr_data[419]/D;
+        301 of 75939 endpoints miss, by 4.436 ns in all
+   fail hold/func/SS:  -0.077808 ns, channel[0].unit.fill.stage[0].step[4]/QN to
+        channel[0].unit.fill.stage[1].step[5]/SI; 180 of 75807 endpoints miss
+   fail hold/func/TT:  -0.076222 ns; 620 endpoints miss
+   fail hold/func/FF:  -0.072814 ns; 838 endpoints miss
+   fail slew/func/SS: 51 pins over; worst place16169/A 0.3854 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk0
+
+The worst hold path is a scan hop inside group 0. Its launch flop's leaf
+sits at 626 ps, behind six delay buffers, and its capture flop's at 831
+ps, behind eight delay buffers, a split buffer and a level of the tree
+whose routed wire gives 125 ps on one BUFx24. Hold repair ran at the tree
+stage against estimates, and the routed wire moved the arrivals apart.
+The shift and capture modes miss by the same paths.
+
+Sign-off's routing check read 3,429 violations in R2's two-pass route:
+1,379 metal spacing, 1,211 end-of-line keep-out, 346 shorts (M2 110, M3
+208, M4 27, M5 1), 256 end-of-line spacing, 228 cut spacing and 9 cut
+shorts. These are the violations that the router left when it
+stopped, as set, after its second pass.
+
+The RTL comparison (``rtl``) fails on 4,956 registers because the top's
+synthesized netlist names the bits of the page tracker's two unpacked
+arrays on another grid than the RTL (``queue``, 64 x 7 bits, appears as
+``queue[0..1][0..223]``; ``page_used``, 16 x 2 bits, as
+``page_used[0..7][0..3]``), so that registers of the same name hold
+different bits. ``equiv`` proves the final netlist equal to the
+synthesized one, apart from the tiles' scan inputs, and the whole top
+bench passes on both netlists. Both checks also compare the 32 tile scan
+inputs, which the RTL ties to 0 and scan stitching connects to the
+chains; ``[[inserted]]`` accepts only top ports, so they stay open with a
+``tool:`` row.
