@@ -118,13 +118,24 @@ record beside this table.
    * - R2
      - mtu_top
      - 062fb14
-     - whole flow rebuilt; clock tree against the tile's clock-tree views; global route; two detailed routing passes and fill, no final stage
-     - +3.5 (global route)
-     - 0
-     - -88.7 (slow), -105.0 (fast), global route
+     - whole flow rebuilt; clock tree against the tile's clock-tree views; two detailed routing passes, fill, GDS; sign-off in three parts
+     - -44.5 (sign-off, func); +3.5 at global route
+     - -4,436 (sign-off, func SS)
+     - -77.8 (SS), -72.8 (FF), sign-off, func
      - 0 (global route)
-     - 4,246 router violations after the second pass (42,020 after the first)
+     - 3,429 in sign-off's routing check (346 shorts); 4,246 router violations after the second pass
      - 23,525 at global route
+
+   * - R2 (tile)
+     - mtu_tile
+     - 918582a
+     - T4 rebuilt from an empty build, GDS, sign-off
+     - +81.8 (sign-off, every mode and corner)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 9,390
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),

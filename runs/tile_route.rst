@@ -158,3 +158,12 @@ routing had gone into swap and been stopped in its third pass, and it
 then shared the machine with sign-off runs of the top on up to six other
 cores, so its time is no measure of the flow. The final views in
 ``build/mtu_tile/views`` were written one corner per session as before.
+
+``signoff run signoff/mtu_tile.toml`` on R2's tile gave SIGNOFF PASS in
+37 minutes at four jobs, and its record check found every main figure
+equal to T4's (``runs/signoff.csv``)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: setup_slack_ns=0.081761 hold_slack_ns=0.007029 power_mw=20.54
+             cell_area_um2=9389.8 wire_length_um=3.4318e+05
+    SIGNOFF PASS mtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
