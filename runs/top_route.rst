@@ -328,10 +328,9 @@ to 696.2 ps for groups 1 to 3. These figures come from a layout with 4,246
 router violations and from the tile's clock-tree views; they are the
 flow's, not sign-off's.
 
-Not done in R2: further routing passes, GDS (the tile's final views and
-GDS were not built), any sign-off run of the top,
-flat timing, the top's functional IR drop, and the checks of
-``make checks-top`` on a final database.
+Not done in R2: further routing passes, an ECO stage on the routed top,
+flat timing and the checks of ``make checks-top`` on the final database.
+The GDS and the sign-off runs follow.
 
 R2's top against sign-off
 -------------------------
@@ -386,13 +385,31 @@ views and GDS.
    * - 3
      - final
      - macros, power, ir, drc, lvs, corners, parasitics, slack, electrical
-     - see below
+     - macros, power, ir, corners and parasitics pass; slack and
+       electrical fail as in part 1, with more hold endpoints; lvs finds
+       133 shorts; drc had not finished (see below)
+   * - 4
+     - final
+     - levels, goals
+     - levels passes on the tile's R2 sign-off run; goals can't run
+       without the bench in the same run
 
-Parts 1 and 2 used the layout of this record and the pending list of the
+All parts used the layout of this record and the pending list of the
 commits that add it. The checks of constraints and clocks (part 1) had not
-finished on the third mode when this record was written, and ``levels``,
-``goals`` and ``record`` have not been run on the top. The benches,
-coverage and mutants run in CI.
+finished on the capture mode, and the DRC deck (part 3, 472 windows, about
+3.5 a minute at six jobs) had not finished either when this record was
+written. ``record`` has not been run on the top. The benches, coverage and
+mutants run in CI.
+
+With the tile's final views (part 3) the worst slacks stay the same,
+since they lie inside the top, but more endpoints miss hold: 722, 1,291
+and 1,698 at SS, TT and FF in ``func`` against 180, 620 and 838 with the
+clock-tree views. The final tile's clock arrives earlier than its
+clock-tree views said, and the top's tree was balanced to those views.
+Sign-off's static drop in the functional workload, with the bumps of
+``signoff/mtu_top.power.toml`` and the tiles' own power, is 1.58% of VDD
+and 1.37% of VSS, against 2.0%. LVS (metal and vias traced to the pins,
+since ASAP7 has no LVS deck) finds 133 shorts, the routing's shorts.
 
 Sign-off's own extraction and timing on the routed top, with the tile's
 clock-tree Liberty (part 1), in the ``func`` mode:
