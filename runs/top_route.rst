@@ -387,7 +387,8 @@ views and GDS.
      - macros, power, ir, drc, lvs, corners, parasitics, slack, electrical
      - macros, power, ir, corners and parasitics pass; slack and
        electrical fail as in part 1, with more hold endpoints; lvs finds
-       133 shorts; drc had not finished (see below)
+       133 shorts; drc was stopped after 80 of its 472 windows (see
+       below)
    * - 4
      - final
      - levels, goals
@@ -396,9 +397,9 @@ views and GDS.
 
 All parts used the layout of this record and the pending list of the
 commits that add it. The checks of constraints and clocks (part 1) had not
-finished on the capture mode, and the DRC deck (part 3, 472 windows, about
-3.5 a minute at six jobs) had not finished either when this record was
-written. ``record`` has not been run on the top. The benches, coverage and
+finished on the capture mode when this record was written. The DRC deck
+(part 3) was stopped after 80 of its 472 windows, at about 2.5 windows a
+minute at six jobs, because it could not finish within the session. ``record`` has not been run on the top. The benches, coverage and
 mutants run in CI.
 
 With the tile's final views (part 3) the worst slacks stay the same,
@@ -449,3 +450,11 @@ bench passes on both netlists. Both checks also compare the 32 tile scan
 inputs, which the RTL ties to 0 and scan stitching connects to the
 chains; ``[[inserted]]`` accepts only top ports, so they stay open with a
 ``tool:`` row.
+
+The 80 DRC windows that ran already hold 113,066 markers. They were
+counted from the deck's reports, not analysed. Most are via rules of the
+upper layers (V7.M8.AUX.2 46,080, V4.M5.AUX.2 15,834, V6.M7.AUX.2 11,141,
+V5.M6.AUX.2 8,554, V2.M3.AUX.2 8,091), and there are 9,131 of LIG.S.4-5,
+2,506 of M4.S.5 and 1,646 of V1.S.4. The tile's GDS passes the same deck
+on its own, so the top's power grid vias and the merge of the tiles and
+SRAM stubs are the first places to look.

@@ -86,7 +86,8 @@ passes and leaves 3,429 violations, 133 of them shorts in LVS, with no
 ECO stage yet; the RTL comparison of the top, where the synthesized
 netlist renames the page tracker's array bits; the tiles' rewired scan
 inputs in `equiv` and `rtl`, which the command can't list (a `tool:` row);
-a whole `signoff` run of the top in one piece, its DRC deck, and its
+the top's DRC (80 of 472 windows run, with 113,066 markers, mostly
+upper-layer via rules); a whole `signoff` run of the top in one piece, and its
 constraint and clock checks in the capture mode; flat timing across the
 tiles and the top; the top's shift IR drop, whose estimate misses the top's share by 0.03
 points; the top's cell count against the locked plan; surviving mutants
