@@ -399,7 +399,8 @@ All parts used the layout of this record and the pending list of the
 commits that add it. The checks of constraints and clocks (part 1) had not
 finished on the capture mode when this record was written. The DRC deck
 (part 3) was stopped after 80 of its 472 windows, at about 2.5 windows a
-minute at six jobs, because it could not finish within the session. ``record`` has not been run on the top. The benches, coverage and
+minute at six jobs, since the whole deck would have needed about three
+more hours. ``record`` has not been run on the top. The benches, coverage and
 mutants run in CI.
 
 With the tile's final views (part 3) the worst slacks stay the same,

@@ -19,8 +19,8 @@ rebuild of it, which repeats T4 (RTL of commit 918582a). `mtu_top` is not
 signed off. Run R2 (RTL of commit 062fb14) took the top to a routed
 database and GDS: detailed routing stops, as set, after two passes, so the
 layout keeps 3,429 rule violations with 346 shorts, and hold is open by
-about 78 ps. `signoff` was run on the routed top in three parts, since a
-whole run takes longer than a session had left (`runs/top_route.rst`);
+about 78 ps. `signoff` was run on the routed top in parts, since a whole
+run takes over three hours (`runs/top_route.rst`);
 every miss found has its row in `signoff/pending`. The figures below come
 from the runs named (C2 and R1 used the flow of commit 2f38413, R2 the flow
 of the commits that add its records); `runs/` holds their records.
