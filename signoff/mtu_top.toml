@@ -4,10 +4,12 @@ include = ["signoff/mtu_top.limits.toml", "signoff/mtu_top.power.toml"]
 design = "designs/mtu_top.json"
 patience = 4
 
+# The routed database and GDS come from the flow variant named by variant:
+# base, or eco after the ECO on the routed top (make top-eco).
 [files]
 synth = "build/mtu_top/results/asap7/mtu_top/base/1_2_yosys.v"
-odb = "build/mtu_top/results/asap7/mtu_top/base/6_final.odb"
-gds = "build/mtu_top/results/asap7/mtu_top/base/6_final.gds"
+odb = "build/mtu_top/results/asap7/mtu_top/$variant/6_final.odb"
+gds = "build/mtu_top/results/asap7/mtu_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -18,6 +20,7 @@ model = ["tb/macros/fakeregfile_128x64.v"]
 # views (make signoff-top passes -D tile_views=build/mtu_tile/views).
 [vars]
 tile_views = "build/mtu_top/tile_abstract"
+variant = "base"
 
 [[macro]]
 name = "mtu_tile"

@@ -112,7 +112,7 @@ TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_H
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-final top-eco
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
   $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/mtu_top_flow.sdc
@@ -141,6 +141,38 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/pre_final_rep
 
 top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/6_final.gds
+
+# ECO on the routed top
+# The final database of the base variant is repaired for hold and slew on
+# its own extracted parasitics, and routed again incrementally, in the
+# variant eco. That variant's final stage and GDS follow as in the base.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
+TOP_ECO_CORES := 8
+TOP_ECO_DRT_END_ITER := 15
+
+$(TOP_ECO_RESULTS)/5_eco_placed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco_start.sdc
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
+	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+	  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	test -s $@
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/5_eco_placed.odb $(TOP_FLOW)/eco_route.tcl \
+  $(TOP_FLOW)/extract.tcl
+	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+	  MTU_ECO_DRT_CORES=$(TOP_ECO_CORES) MTU_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) \
+	  RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
+	test -s $@
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FLOW)/pre_final_report.tcl \
+  $(TOP_FLOW)/post_final_report.tcl
+	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES) do-6_report
+	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES) do-gds
+
+top-eco: top-final
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
 # Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.

@@ -1,0 +1,82 @@
+# mtu_top ECO, first part: hold and slew repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+source [file join [file dirname [info script]] clock_groups.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(MTU_FLOW_SDC)
+
+read_extracted 5_eco_start
+report_corner_timing $::env(REPORTS_DIR)/5_eco_start_timing.rpt
+
+# Cells before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+
+# scan_clk0 port buffer
+# The flow's port buffering skips clock inputs, and scan_clk0 reaches two
+# clock muxes straight from its pin.
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets scan_clk0] \
+  -buffer_name scan_clk0_port_buffer -net_name scan_clk0_buffered
+
+# Slew and hold
+# The Liberty limits are looser than the specification's slew limit of
+# 0.32 ns, so the repair aims 10% below that. Both repairs see every corner
+# at once. New nets have no wires until the next extraction, and their
+# wires only add hold delay.
+set_max_transition 288 [current_design]
+repair_design -verbose -slew_margin 0 -cap_margin 10
+repair_timing -hold -hold_margin 5 -verbose
+
+# Placement of new and resized cells
+# Every other cell is locked, so the legalizer moves only what the repair
+# added or changed.
+set changed {}
+set resized {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    lappend resized $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "cells added: [expr {[llength $changed] - [llength $resized]}], resized: [llength $resized]"
+detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of changed nets
+# Every net on a new, resized or moved cell loses its detailed wires and is
+# routed again in the second part.
+set dirty [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "nets to route again: [dict size $dirty]"
+orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
