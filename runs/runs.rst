@@ -118,12 +118,12 @@ record beside this table.
    * - R2
      - mtu_top
      - 062fb14
-     - whole flow rebuilt; clock tree against the tile's clock-tree views; two detailed routing passes, fill, GDS; sign-off in three parts
+     - whole flow rebuilt; clock tree against the tile's clock-tree views; two detailed routing passes, fill, GDS; sign-off in three parts, then a whole sign-off run
      - -44.5 (sign-off, func); +3.5 at global route
      - -4,436 (sign-off, func SS)
      - -77.8 (SS), -72.8 (FF), sign-off, func
      - 0 (global route)
-     - 3,429 in sign-off's routing check (346 shorts); 4,246 router violations after the second pass
+     - 3,429 in sign-off's routing check (346 shorts); 4,246 router violations after the second pass; 167 deck markers outside the stock rules
      - 23,525 at global route
 
    * - R2 (tile)
@@ -137,6 +137,17 @@ record beside this table.
      - 0
      - 9,390
 
+   * - E1
+     - mtu_top
+     - 062fb14
+     - ECO on R2's final database: hold and slew repair, legalization of the new cells; routing not finished (stopped by memory)
+     - -31.3 (flow extraction of R2, before the repair)
+     - not reported
+     - +1.7 with a 5 ps margin (flow, both corners, new nets without wires)
+     - 1,605 gcells (global route of the changed nets, 30 rounds)
+     - not routed
+     - not measured
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1 and R2).
+``top_route.rst`` (C2, R1, R2 and E1).

@@ -459,3 +459,84 @@ V5.M6.AUX.2 8,554, V2.M3.AUX.2 8,091), and there are 9,131 of LIG.S.4-5,
 2,506 of M4.S.5 and 1,646 of V1.S.4. The tile's GDS passes the same deck
 on its own, so the top's power grid vias and the merge of the tiles and
 SRAM stubs are the first places to look.
+
+Run E1: ECO on R2's routed top
+------------------------------
+
+R2's hold misses come from the routed wire, which moved the leaves of
+group 0's tree apart after hold was repaired on estimates. E1 repairs them
+on the routed database, as a stage of its own in the flow variant ``eco``
+(``make top-eco``). ``flow/mtu_top/eco.tcl`` reads R2's final database,
+extracts it with the flow's rules for both corners, puts a port buffer on
+``scan_clk0``, repairs slew against 288 ps (the specification's 0.32 ns
+less 10%, since the Liberty limits are looser) and repairs hold at both
+corners with a 5 ps margin. Only new cells are legalized; every other cell
+is locked meanwhile. The nets of the new cells lose their wires, and the
+database is saved as ``5_eco_placed.odb``. ``flow/mtu_top/eco_route.tcl``
+then routes those nets, globally and in detail, around the wires that
+stay.
+
+Flow figures on the extraction of R2's final database, before the repair,
+and from the repair's own log (new nets without wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2 routed (flow extraction)
+     - E1 after repair
+   * - setup, slow (ps)
+     - -31.3
+     - not reported
+   * - hold, slow / fast (ps)
+     - -77.8 / -83.3
+     - +1.7 (worst, with the 5 ps margin), no endpoint left
+   * - slew repairs
+     -
+     - 26 nets, 25 buffers
+   * - hold endpoints under the margin
+     - 2,779
+     - 0
+   * - new cells
+     -
+     - 7,695 (4,152 hold insertions, RSZ-0032), none resized
+   * - nets to route again
+     -
+     - 13,184
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 26 slew violations.
+   [INFO RSZ-0038] Inserted 25 buffers in 26 nets.
+   [INFO RSZ-0046] Found 2779 endpoints with hold violations.
+       final |       0 |    4152 |            0 |    +0.3% |   1.722 |   0.000 | ...half_data[122]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 4152 hold buffers.
+   cells added: 7695, resized: 0
+   nets to route again: 13184
+
+The route did not finish, and E1 has no routed database yet:
+
+- A first repair with a 15 ps margin found 14,298 endpoints under it,
+  inserted 10,700 hold buffers and still left -52.3 ps on the scan input
+  of ``group_reset[0].rst_n``. It gave 36,662 nets to route again, and was
+  stopped in favour of the 5 ps margin. Sign-off's extraction had matched
+  the flow's within a few ps (-77.8 ps at SS in both), and new wire only
+  adds hold delay.
+- The incremental global route of the changed nets (``global_route
+  -end_incremental``) was still in FastRoute's maze routing after 40
+  minutes with the default 50 congestion rounds, and after 33 minutes with
+  10. Both runs were stopped.
+- A plain ``global_route`` routes only the nets that have no wires. With
+  30 rounds it ended after 18 minutes with GRT-0116 and 1,605 gcells over
+  (at most 14 on one), where the new nets meet the kept wires. The stage
+  now stops after five rounds with ``-allow_congestion`` and leaves that
+  to the detailed router.
+- Detailed routing took 19.5 minutes for pin access and held 9.2 GB before
+  its first pass. At the start of that pass, at 21 GB, the kernel's
+  out-of-memory killer stopped it, while a whole sign-off run of R2 (whose
+  routing check took 10 to 23 GB per strip) ran beside it. The stage must
+  run alone on this machine.
+
+The repair part is repeatable: its second run gave the same 13,184 nets.
+Setup after the repair, the hold-buffer share and the routed result are
+not known yet.
