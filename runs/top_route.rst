@@ -460,6 +460,104 @@ V5.M6.AUX.2 8,554, V2.M3.AUX.2 8,091), and there are 9,131 of LIG.S.4-5,
 on its own, so the top's power grid vias and the merge of the tiles and
 SRAM stubs are the first places to look.
 
+R2's top in one sign-off run
+----------------------------
+
+``signoff run signoff/mtu_top.toml -j 6 -D tile_views=build/mtu_tile/views
+--record`` was then run on R2's final database in one piece, beside the
+ECO below. It started at 09:36 and took about 4 h 30 min to reach the
+routing check. The audit of constraints and clocks in the ``capture``
+mode at SS, single-threaded, was still running when this record was
+written, so the run's verdict, ``levels``, ``goals`` and its line in
+``runs/signoff.csv`` are not part of it. The checks it had judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, mutants, gatesim, structure, crossings, placement, grid, macros, parasitics, corners, power, ir
+     - pass
+   * - size
+     - open: 95,078 cells against the planned 30,000 (bar 45,000)
+   * - equiv, rtl
+     - open: the 32 rewired tile scan inputs (``tool:`` rows); rtl also
+       the page tracker's renamed registers (5,028 registers this time)
+   * - slack, electrical
+     - open, with the figures of the parts before: setup -44.5 ps, hold
+       -77.8 ps, 51 slew misses at SS and 64 at FF, ``scan_clk0``
+   * - lvs
+     - open: 133 shorts
+   * - drc
+     - open: 167 markers in 12 rules (below)
+   * - routing
+     - open: 3,429 violations, the same as in the part before
+   * - sdc, constrained, exceptions, clocks, levels, goals, record
+     - not judged when this record was written (see above)
+
+The deck ran on 472 of the die's 2,356 windows of 10 um. Sign-off judges
+only the rules that stock blocks don't break. Those gave 167 markers, all
+of them signal wiring of the kind that the router leaves when it stops
+early, except six V6 spacing markers at the east edge in the grid's M6 to
+M7 via arrays, for which sign-off advises a wider ``-cut_pitch``:
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/V4.S.1-2-3: 38 of 'Min. spacing between V4 : 33nm'
+   fail rule/M4.AUX.3: 34 of 'M4 may not bend'
+   fail rule/M4.S.1: 18 of 'Min. vertical spacing between M4 : 24nm'
+   fail rule/M5.S.2: 10, rule/V5.S.1-2-3: 10, rule/V6.S.1-2-3: 6,
+        rule/M3.W.1: 2, rule/M6.S.2: 2, rule/V3.S.2: 2, rule/V3.W.1: 2, rule/V3.S.1: 1
+   note: 497852 markers lie in 19 rules that stock blocks break too, and are not judged
+
+The 113,066 markers that the first 80 windows held in the partial run
+before were nearly all of those 19 rules (the via-width rules under wide
+straps, V7.M8.AUX.2 and the like, and LIG.S.4-5), so the grid's vias are
+not the cause that the earlier count suggested.
+
+The project's checks on R2's final database (``make checks-top``'s steps,
+run one by one beside the sign-off run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_chains.py``
+     - pass: 32 chains of 4,804 to 4,872 flops (1.42%), no lockup latches
+   * - ``check_cells.py``
+     - pass: 140,841 cells, 23,524.9 um2; SLVT 8.7%; hold buffers 6.90%
+       of cell area (22,272 cells: scan inputs 1.26%, data from ports
+       1.92%, SRAM pins 0.08%, other data 0.42%, other 3.23%)
+   * - ``check_clocks.tcl``
+     - fails at every corner on the groups' mean port-register arrivals:
+       79.8 ps at SS (group 0 755.8 ps, groups 1 to 3 676.0 to 689.7 ps),
+       68.1 ps at TT, 66.4 ps at FF, against 30 ps; core_clk skew 415 ps
+       at SS
+   * - ``scan_flush.py``
+     - pass: 32 of 32 chains, 4,936 shift cycles at 5 ns
+   * - ``reset_xcheck.py``
+     - pass: no control output unknown after reset
+   * - ``ir_shift.py``
+     - pass: the top's drop 2.337% of VDD and 2.265% of VSS at 1.25 times
+       the shift power (2.5% allowed), 2.567% and 2.482% with the tile's
+       (3% allowed)
+   * - ``flat_timing.py``
+     - fails in ``func``: setup -41.9 ps at SS (277 endpoints), hold
+       -77.8 ps at SS (739) and -72.8 ps at FF (1,827); the worst path
+       across a tile's edge, tile 0's ``out_data`` into channel 0's drain,
+       misses hold by 69.5 ps at SS and 65.0 ps at FF, because group 0's
+       registers sit late. The ``shift`` and ``capture`` sessions (about
+       half an hour to an hour each at this size, one thread) had not
+       finished when this record was written.
+
+.. image:: r2_top_ir_shift.png
+   :width: 40%
+
+Shift-workload drop of R2's routed top, VDD at the left and VSS at the
+right; red is the top's share of the budget at 1.0 times the power.
+
 Run E1: ECO on R2's routed top
 ------------------------------
 
