@@ -16,3 +16,21 @@ mtu_tile,setup_slack_ns,0.081761
 mtu_tile,synth_cells,43513
 mtu_tile,timed_endpoints,90339
 mtu_tile,wire_length_um,343179
+mtu_top,bench_cycles,2135
+mtu_top,bench_sustained_rate,3.298
+mtu_top,bench_workload_end_ns,3418
+mtu_top,bench_workload_rate,3.837
+mtu_top,bench_workload_start_ns,749
+mtu_top,cell_area_um2,23524.9
+mtu_top,core_area_um2,222772
+mtu_top,die_area_um2,227309
+mtu_top,excepted_endpoints,1088
+mtu_top,exceptions,20
+mtu_top,hold_slack_ns,-0.077808
+mtu_top,max_delays_ns,1.25
+mtu_top,period_ns,1.25
+mtu_top,power_mw,401.255
+mtu_top,setup_slack_ns,-0.044532
+mtu_top,synth_cells,101682
+mtu_top,timed_endpoints,235263
+mtu_top,wire_length_um,1.33609e+06

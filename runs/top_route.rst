@@ -465,19 +465,29 @@ R2's top in one sign-off run
 
 ``signoff run signoff/mtu_top.toml -j 6 -D tile_views=build/mtu_tile/views
 --record`` was then run on R2's final database in one piece, beside the
-ECO below. It started at 09:36 and took about 4 h 30 min to reach the
-routing check. The audit of constraints and clocks in the ``capture``
-mode at SS, single-threaded, was still running when this record was
-written, so the run's verdict, ``levels``, ``goals`` and its line in
-``runs/signoff.csv`` are not part of it. The checks it had judged:
+ECO below. It started at 09:36 and ended after 5 h 35 min with SIGNOFF
+FAIL, its figures written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mtu_top (not signed off): 20 passed; failed: clocks; open: size, equiv,
+     rtl, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   fail port_skew/func/SS/core_clk: 0.068291 ns (at most 0.0625),
+     channel[0].unit.drain.spare_address[5]/CLK at 0.7754, mean 0.7071; 144 of 4800 port registers over
+   fail slew/func/TT: 117.15 ps (at most 60), fabric_reset_sync.stage1/CLK; 4 of 35548 pins over
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, design, bench, coverage, mutants, gatesim, structure, crossings, placement, grid, macros, parasitics, corners, power, ir
+   * - lock, design, bench, coverage, mutants, gatesim, structure, crossings, placement, grid, macros, parasitics, corners, power, ir, sdc, constrained, exceptions, levels, goals
      - pass
+   * - clocks
+     - fails: port-register skew up to 68.3 ps at SS (144 registers over
+       62.5 ps, in channel 0's drain, group 0), 66.0 ps at TT, 62.7 ps at
+       FF; clock slew 117.2 ps at TT on four pins (limit 60 ps)
    * - size
      - open: 95,078 cells against the planned 30,000 (bar 45,000)
    * - equiv, rtl
@@ -492,8 +502,6 @@ written, so the run's verdict, ``levels``, ``goals`` and its line in
      - open: 167 markers in 12 rules (below)
    * - routing
      - open: 3,429 violations, the same as in the part before
-   * - sdc, constrained, exceptions, clocks, levels, goals, record
-     - not judged when this record was written (see above)
 
 The deck ran on 472 of the die's 2,356 windows of 10 um. Sign-off judges
 only the rules that stock blocks don't break. Those gave 167 markers, all

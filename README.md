@@ -19,11 +19,11 @@ rebuild of it, which repeats T4 (RTL of commit 918582a). `mtu_top` is not
 signed off. Run R2 (RTL of commit 062fb14) took the top to a routed
 database and GDS: detailed routing stops, as set, after two passes, so the
 layout keeps 3,429 rule violations with 346 shorts, and hold is open by
-about 78 ps. A whole `signoff` run of R2's top, in one piece, had
-judged every check but the audit of the constraints and clocks in the
-`capture` mode when these figures were written, and passed none of the
-top's open items (`runs/top_route.rst`); every miss found has its row in
-`signoff/pending`.
+about 78 ps. A whole `signoff` run of R2's top in one piece gives
+SIGNOFF FAIL: 20 checks pass, the clock check fails on port-register skew
+and one clock pin's slew, and size, equiv, rtl, routing, drc, lvs, slack
+and electrical stay open (`runs/top_route.rst`); every miss found has its
+row in `signoff/pending`.
 The ECO stage E1 (`make top-eco`) repairs hold and slew on R2's routed
 database; its repair has run, and its routing has not finished yet. The
 figures below come from the runs named (C2 and R1 used the flow of commit
@@ -89,7 +89,9 @@ hops and channel inputs, where routed wire moved the leaves of group 0's
 tree apart after hold repair on estimates), 51 slew misses and the
 unbuffered `scan_clk0`, which the ECO stage E1 repairs but has not yet
 routed (its detailed routing needs the machine to itself); the groups'
-port-register arrivals, 79.8 ps apart where the design review asks for 30;
+port-register arrivals, 79.8 ps apart where the design review asks for 30,
+with sign-off's port-register skew (68.3 ps against 62.5 ps) and a clock
+slew of 117 ps on four clock pins at TT (60 ps allowed);
 the top's detailed routing, which stops after two passes and leaves 3,429
 violations, 133 of them shorts in LVS and 167 markers of the DRC deck; the
 RTL comparison of the top, where the synthesized netlist renames the page
