@@ -23,17 +23,45 @@ remove_fillers
 
 # scan_clk0 port buffer
 # The flow's port buffering skips clock inputs, and scan_clk0 reaches two
-# clock muxes straight from its pin.
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets scan_clk0] \
-  -buffer_name scan_clk0_port_buffer -net_name scan_clk0_buffered
+# clock muxes straight from its pin. A database that an earlier ECO round
+# wrote has it already.
+if {[$block findInst scan_clk0_port_buffer] eq "NULL"} {
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets scan_clk0] \
+    -buffer_name scan_clk0_port_buffer -net_name scan_clk0_buffered
+}
 
-# Slew and hold
+# Group clocks and clock-pin slew (eco_clocks.tcl)
+# Early groups are delayed behind their clock muxes to meet the latest
+# group's mean port-register arrival (design review DR-9), and clock pins
+# whose slew at the slow corner exceeds 55 ps get a buffer of their own.
+# Sign-off allows 60 ps at the typical corner, and on the long leaf wires
+# that break it the slow corner's slew is about the typical one's (120.9 ps
+# here against sign-off's 117.2 ps on R2). The constraints are read again
+# afterwards, since the port budgets count from the registers' mean clock
+# arrival, which the delays move. Both steps come ahead of the hold repair,
+# which then sees the new arrivals. The first round (run E1) had neither.
+source [file join [file dirname [info script]] eco_clocks.tcl]
+set balance_buffers [balance_group_clocks \
+  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 12]
+puts "group clock delay buffers: [llength $balance_buffers]"
+set slew_buffers [repair_clock_sink_slew 55 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 20]
+puts "clock slew buffers: [llength $slew_buffers]"
+read_sdc $::env(MTU_FLOW_SDC)
+report_corner_timing $::env(REPORTS_DIR)/5_eco_clocks_timing.rpt
+
+# Slew, setup and hold
 # The Liberty limits are looser than the specification's slew limit of
-# 0.32 ns, so the repair aims 10% below that. Both repairs see every corner
-# at once. New nets have no wires until the next extraction, and their
-# wires only add hold delay.
+# 0.32 ns, so the repair aims 10% below that. The group delays cost setup
+# on paths from groups 1 to 3 into group 0 and on inputs into group 0 (the
+# first try of this round read -63.4 ps at the slow corner after them,
+# against -31.3 ps before), so setup is repaired with a 5 ps margin before
+# hold. The repairs see every corner at once. Nets that a repair changes
+# lose their extracted parasitics until the next extraction.
 set_max_transition 288 [current_design]
 repair_design -verbose -slew_margin 0 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -verbose
+report_corner_timing $::env(REPORTS_DIR)/5_eco_setup_timing.rpt
 repair_timing -hold -hold_margin 5 -verbose
 
 # Placement of new and resized cells

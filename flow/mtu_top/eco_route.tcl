@@ -14,12 +14,24 @@ read_sdc $::env(MTU_FLOW_SDC)
 # rounds (1,605 gcells over), so it stops after five and leaves the rest to
 # the detailed router. The incremental route of the same nets was still in
 # maze routing after 40 minutes.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_iterations 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing
-# The router keeps the wires of untouched nets, routes the changed nets and
-# repairs the violations that the routed database still has.
+# Every net is routed again in detail, the untouched ones along the guides
+# that their own global route left in the database. With the wires of the
+# untouched nets kept (run E1), the router's first pass counted 1.56 million
+# violations at a fifth of the die, against 6,710 in the base route, and
+# held 48 GB; it was stopped.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "nets whose wires were taken out: $destroyed"
 set_thread_count $::env(MTU_ECO_DRT_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log \

@@ -143,33 +143,44 @@ top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/6_final.gds
 
 # ECO on the routed top
-# The final database of the base variant is repaired for hold and slew on
-# its own extracted parasitics, and routed again incrementally, in the
-# variant eco. That variant's final stage and GDS follow as in the base.
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
+# A round repairs the final database of the variant before it on its own
+# extracted parasitics and routes it again, in a variant of its own, whose
+# final stage and GDS follow as in the base. The round eco starts from the
+# base: it delays the early groups' clocks behind their muxes, buffers
+# clock pins of high slew (eco_clocks.tcl), repairs slew and hold, and routes
+# every net again in detail along its guides, with as many passes as the
+# base route (TOP_DRT_END_ITER) at the same thread count.
 TOP_ECO_CORES := 8
-TOP_ECO_DRT_END_ITER := 15
+TOP_ECO_DRT_CORES := $(TOP_DRT_CORES)
+TOP_ECO_DRT_END_ITER := $(TOP_DRT_END_ITER)
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
 
-$(TOP_ECO_RESULTS)/5_eco_placed.odb: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco_start.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/scan_chains.txt
-	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
+# $(1) variant, $(2) the variant it starts from
+define top_eco_round
+$(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_clocks.tcl
+	mkdir -p $$(@D)
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.odb $$(@D)/5_eco_start.odb
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.sdc $$(@D)/5_eco_start.sdc
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/scan_chains.txt $$(@D)/scan_chains.txt
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco run
-	test -s $@
+	test -s $$@
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/5_eco_placed.odb $(TOP_FLOW)/eco_route.tcl \
-  $(TOP_FLOW)/extract.tcl
-	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
-	  MTU_ECO_DRT_CORES=$(TOP_ECO_CORES) MTU_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) \
+$(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb: $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb \
+  $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) \
+	  MTU_ECO_DRT_CORES=$$(TOP_ECO_DRT_CORES) MTU_ECO_DRT_END_ITER=$$(TOP_ECO_DRT_END_ITER) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
-	test -s $@
+	test -s $$@
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_FLOW)/pre_final_report.tcl \
-  $(TOP_FLOW)/post_final_report.tcl
-	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES) do-6_report
-	$(TOP_STAGE_MAKE) FLOW_VARIANT=eco NUM_CORES=$(TOP_ROUTE_CORES) do-gds
+$(TOP_WORK)/results/asap7/mtu_top/$(1)/6_final.gds: $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb \
+  $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/post_final_report.tcl
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ROUTE_CORES) do-6_report
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ROUTE_CORES) do-gds
+endef
+
+$(eval $(call top_eco_round,eco,base))
 
 top-eco: top-final
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO_RESULTS)/6_final.gds
