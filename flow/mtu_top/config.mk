@@ -17,6 +17,7 @@ export NUM_CORES = 4
 export VERILOG_FILES = $(filter-out %/mtu_tile.sv,$(sort $(wildcard $(MTU_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mtu_tile fakeregfile_128x64
+export SYNTH_CANONICALIZE_TCL = $(MTU_TOP_FLOW)/synth_canonicalize.tcl
 export SDC_FILE = $(MTU_ROOT)/constraints/mtu_top_func.sdc
 export MTU_SDC_FILE = $(SDC_FILE)
 

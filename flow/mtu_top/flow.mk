@@ -50,7 +50,11 @@ top-tile-abstract: $(TOP_TILE_VIEWS)/mtu_tile.lef
 # in behind this step.
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
+# ORFS doesn't count the canonicalize hook among synthesis inputs, so an
+# edit to it clears the stage's result here.
 top-synth: $(TOP_TILE_VIEWS)/mtu_tile.lef
+	if [ $(TOP_FLOW)/synth_canonicalize.tcl -nt $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil ]; then \
+	  rm -f $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil; fi
 	$(TOP_MAKE) $(TOP_NETLIST)
 	if [ $$(grep -c '^module' $(TOP_NETLIST)) -gt 1 ]; then \
 	  cp -p $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys_hier.v && \
