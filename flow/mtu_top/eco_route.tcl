@@ -41,6 +41,19 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Nets named as instances
+# SPEF names a net's inner nodes NET:N, which the reader takes for pin N of
+# the instance of the same name (STA-1652), so such a net gets a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
