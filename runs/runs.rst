@@ -140,7 +140,7 @@ record beside this table.
    * - E1
      - mtu_top
      - 062fb14
-     - ECO on R2's final database: hold and slew repair, legalization of the new cells; routing not finished (stopped by memory)
+     - ECO on R2's final database: hold and slew repair, legalization of the new cells; routing around the kept wires stopped twice (by memory, then at 1.56 million violations in the first pass)
      - -31.3 (flow extraction of R2, before the repair)
      - not reported
      - +1.7 with a 5 ps margin (flow, both corners, new nets without wires)
@@ -148,6 +148,17 @@ record beside this table.
      - not routed
      - not measured
 
+   * - E2
+     - mtu_top
+     - 062fb14
+     - ECO round on R2's final database: group clock chains, clock-pin slew buffers, new budgets, setup and hold repair, every net routed again (two passes), fill, GDS
+     - -9.4 (flow extraction, final report)
+     - -87.0
+     - 0.0 (slow), -15.6 (fast), flow extraction
+     - congestion left in the global route of the new nets
+     - 4,455 router violations after the second pass
+     - 23,962.7 (8.58% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2 and E1).
+``top_route.rst`` (C2, R1, R2, E1 and E2).

@@ -644,5 +644,182 @@ The route did not finish, and E1 has no routed database yet:
   run alone on this machine.
 
 The repair part is repeatable: its second run gave the same 13,184 nets.
-Setup after the repair, the hold-buffer share and the routed result are
-not known yet.
+
+A second routing attempt ran with the machine to itself. Global routing
+of the changed nets took 79 s (five rounds, with congestion left); pin
+access took 16 min 51 s. In the first detailed pass the router counted
+1,555,398 violations at a tenth of the die and 1,557,297 at a fifth, where
+the base route of R2 had counted 6,660 and 6,710, and its memory rose by
+about 4 GB a minute to 48.5 GB, with 9 GB in swap. The run was stopped
+after 15 minutes of that pass. The database it started from was checked
+afterwards: all 140,110 nets with wires still had their guides from R2's
+global route, the 13,184 changed nets had new guides, and the tiles had
+the master of their final views, so neither missing guides nor a blocked
+tile explains the count; the cause was not found. The next round (run E2)
+therefore takes out the wires of every net and routes all of them again
+along their guides, as R2's own detailed route did.
+
+E1 has no routed database. Setup after its repair and its hold-buffer
+share were not measured.
+
+Run E2: clock balance, repair and a new detailed route of R2's top
+------------------------------------------------------------------
+
+E2 is the ECO round as it now stands (``make top-eco``), again from R2's
+final database and its extraction. Ahead of the repairs it takes two
+clock steps (``flow/mtu_top/eco_clocks.tcl``):
+
+- Groups 1 to 3 get a chain of buffers right behind their clock muxes,
+  a BUFx12f to drive the trunk and BUFx4 cells ahead of it, so that their
+  whole trees, tiles and SRAMs included, come later together. A group
+  takes buffers as long as each one brings its larger distance from group
+  0's mean port-register arrival, at the slow or the fast corner, down. A
+  buffer adds about 24 ps at the slow corner and 14 ps at the fast one,
+  while group 0 is late by about the same at both, so the chains overshoot
+  a little at the slow corner.
+- Clock pins of standard cells whose slew exceeds 55 ps at the slow
+  corner get a buffer of their own at their centroid. On the long leaf
+  wires that broke sign-off's 60 ps at TT, the flow's slow-corner slew is
+  about sign-off's typical one (120.9 ps against 117.2 ps).
+
+The constraints are then read again, because the port budgets count from
+the registers' mean arrival, which the chains move. Setup is repaired with
+a 5 ps margin before hold, because the chains cost setup on paths from
+groups 1 to 3 into group 0 and on inputs into group 0. Every net is then
+routed again in detail along its guides, with two passes at twelve threads
+as in R2.
+
+Flow figures, on the extraction of R2's final database before the round
+and from the round's own log (nets that a step changed carry no
+parasitics until the next extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup, slow (ps)
+     - hold, slow / fast (ps)
+     - cells
+   * - R2's final database
+     - -31.3
+     - -77.8 / -83.3
+     -
+   * - after the clock steps and the new budgets
+     - -63.4
+     - -83.1 / -72.8
+     - 13 chain buffers, 3 slew buffers
+   * - after slew and setup repair
+     - +5.5
+     - -83.1 / -72.8
+     - 25 slew buffers, 2 setup buffers, 9 resized
+   * - after hold repair (5 ps margin)
+     - not reported
+     - no endpoint under the margin
+     - 5,915 hold buffers (3,059 endpoints)
+
+.. code-block:: text
+
+   groups slow port register means 754.3 778.4 775.8 751.9, spread 26.5 ps
+   groups fast port register means 491.9 478.3 483.3 482.1, spread 13.6 ps
+   clock slew clock_slew_0: 64.7 ps on ahb_regs.tag_error_synchronizer.meta$_DFF_P_/CLK
+   clock slew clock_slew_1: 60.3 ps on channel[0].unit.drain.spare_data[478]$_DFF_P_/CLK
+   clock slew clock_slew_2: 120.9 ps on fabric_reset_sync.stage1$_DFF_PN0_/CLK
+   [INFO RSZ-0046] Found 3059 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5915 hold buffers.
+   cells added: 5959, resized: 7
+
+Two earlier tries of this round were stopped before routing. The first
+set the slew bound at 70 ps and so missed the two pins of
+``ahb_regs.tag_error_synchronizer`` (64.7 ps), and it repaired hold
+against the port budgets of the tree before the chains: 3,459 endpoints
+and 7,219 hold buffers, many of them on inputs whose budget was 55 ps too
+tight. The second read the budgets again, and found setup at -63.4 ps.
+
+The route itself ran alone on the machine. Global routing of the new nets
+left congestion after its five rounds (GRT-0115), and the wires of the
+other 141,826 nets were then taken out. Pin access took 12 min 26 s, the
+first pass 56 min 39 s (43,041 violations) and the second 63 min 28 s,
+with 4,455 violations left and a peak of 47.6 GB at twelve threads. R2's
+route had taken 87 and 75 minutes and left 4,246.
+
+The flow's extraction then met 440 warnings on the round's 16 new clock
+nets, which share their names with their buffers, so that the SPEF reader
+took their inner nodes for pins of those buffers:
+
+.. code-block:: text
+
+   [WARNING STA-1652] .../eco/5_eco_route.spef line 1596659, pin clock_slew_2:8 not found.
+
+The route stage now gives such nets a suffix before it writes the
+database. On this build the same loop was run by hand on the routed
+database, ahead of the final report and GDS (``do-6_report``,
+``do-gds``), whose extraction read every net.
+
+Flow figures on the final database (the final report's extraction, with
+the tile's final views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R2
+     - E2
+   * - setup, slow (ps)
+     - -31.3
+     - -9.4 (TNS -87.0)
+   * - hold, slow / fast (ps)
+     - -77.8 / -83.3
+     - 0.0 / -15.6 (fast TNS -142.5)
+   * - groups' mean port-register arrivals, slow / fast (ps)
+     - 73.9 / 72.5
+     - 32.6 / 9.5
+   * - router violations after two passes
+     - 4,246
+     - 4,455
+   * - hold buffers (``check_cells.py``)
+     - 6.90% of cell area
+     - 8.58% (28,187 cells, 2,054.8 of 23,962.7 um2)
+
+.. code-block:: text
+
+   group 0      slow ... | port registers 1125 mean  757.1
+   group 1      slow ... | port registers 1119 mean  789.7
+   group 2      slow ... | port registers 1119 mean  781.1
+   group 3      slow ... | port registers 1121 mean  761.0
+   groups slow port register means spread 32.6 ps
+   groups fast port register means spread 9.5 ps
+
+The chains came out about 8 ps slower per group at the slow corner than
+the round's estimate, because their new nets had no parasitics when the
+buffers were counted, so groups 1 and 2 now lie 25 to 33 ps behind group
+0 at the slow corner and the spread misses the design review's 30 ps by
+2.6 ps. By the step sizes above, one BUFx4 fewer in group 1's chain would
+bring the slow corner within the bound and leave the fast one near 24 ps;
+this has not been tried. The fast corner's hold misses
+(-15.6 ps) are what the repair on the round's estimates left once the
+wires were routed again.
+
+The project's checks on E2's final database and its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_cells.py``
+     - pass: 146,800 cells, 23,962.7 um2; SLVT 8.4%; hold buffers 8.58%
+       of cell area (scan inputs 1.34%, data from ports 1.88%, SRAM pins
+       0.08%, other data 1.05%, other 4.22%), against 10%
+   * - ``check_clocks.tcl``
+     - fails at SS on the groups' mean port-register arrivals, 40.3 ps
+       (0: 760.5, 1: 793.4, 2: 774.4, 3: 753.1 ps) against 30 ps; passes
+       at TT (19.7 ps) and FF (12.8 ps). R2 had 79.8, 68.1 and 66.4 ps.
+
+``check_clocks.tcl`` counts 2,389 port registers a group and the flow's
+report about 1,120, so their spreads differ (40.3 against 32.6 ps at the
+slow corner).
+
+.. image:: e2_top_route.png
+   :width: 40%
+
+E2's routed top with fill, coloured as R2's above.
