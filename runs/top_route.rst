@@ -823,3 +823,42 @@ slow corner).
    :width: 40%
 
 E2's routed top with fill, coloured as R2's above.
+
+Sign-off's timing on E2's final database, with the tile's final views
+(``signoff run signoff/mtu_top.toml -D variant=eco -D
+tile_views=build/mtu_tile/views --only slack,electrical,clocks``). The
+figures come from the run's own reports per mode and corner; its verdict,
+which waits for the clocks check, had not been printed when this record
+was written, and capture at FF had not been reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ps)
+     - worst hold (ps), endpoints
+   * - func SS / TT / FF
+     - +1.2 / +156.0 / +222.8
+     - 0.0 / -3.5 (2) / -15.6 (22)
+   * - shift SS / TT / FF
+     - +214.0 / +454.5 / +598.0
+     - -45.7 (19) / -44.6 (32) / -42.8 (49)
+   * - capture SS / TT
+     - +536.1 / +713.6
+     - -45.7 (5) / met
+
+.. code-block:: text
+
+   min hold -0.045656 ahb_regs.entry0[10]$_DFF_P_/SI  job_ctrl.job_src_base[19]$_DFF_P_/QN
+   min hold -0.043787 ahb_regs.tag_error_synchronizer.q$_DFF_P_/SI  channel[0].unit.fill.rd_ret_ready$_SDFF_PN0_/QN
+   min hold -0.009272 ahb_regs.ahb_hrdata[4]$_SDFFE_PN0P_/D  ahb_hwdata[4]
+   min hold -0.015557 channel[0].unit.drain.spare_data[492]$_DFF_P_/D  tile[1].unit/out_data[236]   (func, FF)
+
+The test-mode misses all end in the AHB-Lite registers. In shift and
+capture their tree is scan_clk0 through the fabric mux, whose leaves come
+about 170 ps after those of group 0's registers (786 against 617 ps at SS
+on the worst path), so scan hops from group 0 into ``ahb_regs`` and the
+host's inputs miss hold. The round's hold repair runs once, under the
+flow's functional constraints, and did not see these paths. No pin is over
+the slew limit at any corner (worst slack +16.4 ps at FF); R2 had 51 at
+SS and 64 at FF.

@@ -24,11 +24,19 @@ SIGNOFF FAIL: 20 checks pass, the clock check fails on port-register skew
 and one clock pin's slew, and size, equiv, rtl, routing, drc, lvs, slack
 and electrical stay open (`runs/top_route.rst`); every miss found has its
 row in `signoff/pending`.
-The ECO stage E1 (`make top-eco`) repairs hold and slew on R2's routed
-database; its repair has run, and its routing has not finished yet. The
-figures below come from the runs named (C2 and R1 used the flow of commit
-2f38413, R2 and E1 the flow of the commits that add their records);
-`runs/` holds their records.
+The ECO round (`make top-eco`) has run once in full on R2's routed
+database as run E2: it delays the clocks of groups 1 to 3 behind their
+muxes, buffers the clock pins of high slew, repairs setup and hold, routes
+every net again and writes a new final database and GDS. In the flow's
+extraction E2's setup is -9.4 ps and its hold 0.0 ps at SS and -15.6 ps at
+FF; its sign-off has not been run in full. The earlier round E1, which
+routed only the changed nets, did not finish. The figures below come from
+the runs named (C2 and R1 used the flow of commit 2f38413, R2 and E1 the
+flow of the commits that add their records, E2 the flow of commit 8e30983
+on R2's database); `runs/` holds their records. The top's synthesis has
+kept the RTL's register names of the page tracker's arrays since commit
+e07b8a3, after R2 was synthesized, so a rebuild of the top from this
+checkout starts from a new synthesis and does not repeat R2 or E2.
 
 **RTL freeze.** The RTL is frozen at commit 918582a. The tile was signed
 off on it, and the benches (with coverage at 100% of lines and branches at
@@ -43,9 +51,9 @@ specification's RTL freeze section).
 |---|---|---|---|
 | core clock, tile, setup over every mode and corner (sign-off) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2 |
 | hold, tile, every mode and corner (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
-| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | -44.5 ps (func, SS; 301 endpoints); flow estimate +3.5 ps at global route | R2 |
-| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | -77.8 ps SS, -76.2 ps TT, -72.8 ps FF (func; 722, 1,291 and 1,698 endpoints) | R2 |
-| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 7.1 ps SS, 20.4 ps FF after the tree; 89.2 ps SS, 81.9 ps FF at global route; 79.8 ps SS, 68.1 ps TT, 66.4 ps FF on the final database (`check_clocks.tcl`) | R2 |
+| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | +1.2 ps (func, SS), met in every mode and corner reported (sign-off's timing reports, capture at FF not yet in); R2 -44.5 ps | E2 |
+| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | func: 0.0 ps SS, -3.5 ps TT, -15.6 ps FF (0, 2 and 22 endpoints); shift -45.7 ps SS, -44.6 ps TT, -42.8 ps FF; capture -45.7 ps SS (sign-off's timing reports, capture at FF not yet in); R2 -77.8 ps in func | E2 |
+| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 79.8 ps SS, 68.1 ps TT, 66.4 ps FF on R2's final database; 40.3 ps SS, 19.7 ps TT, 12.8 ps FF on E2's, with groups 1 to 3 delayed behind their muxes (`check_clocks.tcl`) | R2, E2 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.298 | top testbench `random_rate` |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
@@ -53,7 +61,7 @@ specification's RTL freeze section).
 | tile outline | 2.5:1 at 52% | 2.49:1, 51.9% at the floorplan, 57.6% routed | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline, free in the tile's LEF | T4 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% (final database) | T4 / R2 |
-| hold buffers, tile / top | 8% / 10% of cell area | 1.85% / 6.90% on the final database with hold open (4.40% in R1 with the tile's final views) | T4 / R2 |
+| hold buffers, tile / top | 8% / 10% of cell area | 1.85% / 8.58% on E2's final database (6.90% in R2 with hold open) | T4 / E2 |
 | tile clock insertion and skew at SS | | 315 ps mean, 41.7 ps skew | T4 |
 | static IR drop at 1.25 x power, tile | 0.4% (0.5% at 1.25 x) | functional: passes sign-off; shift: 0.257% VDD, 0.248% VSS | T4 |
 | static IR drop at 1.25 x power, top | 2.0% of the 3% per rail (2.5% at 1.25 x) | functional (sign-off, with the tiles): 1.58% VDD, 1.37% VSS; shift, on the routed top: 2.337% VDD, 2.265% VSS, 2.567% and 2.482% with the tile's | R2 |
@@ -82,27 +90,28 @@ on that top, `signoff`'s structure, crossings, gate-level simulation (24
 of 24 runs), placement, grid, macros, parasitics, corners, power, functional IR drop,
 the constraint checks (sdc, constrained, exceptions), goals and the tile
 level's own pass (levels), all in one whole run; and the project's chain, cell,
-scan flush, reset and shift IR checks on R2's final database.
+scan flush, reset and shift IR checks on R2's final database; the
+hold-buffer share on E2's (8.58%, `check_cells.py`).
 
 Open, each with its row in `signoff/pending`:
-the top's setup on the write-ready input (-44.5 ps); its hold (on scan
-hops and channel inputs, where routed wire moved the leaves of group 0's
-tree apart after hold repair on estimates), 51 slew misses and the
-unbuffered `scan_clk0`, which the ECO stage E1 repairs but has not yet
-routed (its detailed routing needs the machine to itself); the groups'
-port-register arrivals, 79.8 ps apart where the design review asks for 30,
-with sign-off's port-register skew (68.3 ps against 62.5 ps) and a clock
-slew of 117 ps on four clock pins at TT (60 ps allowed);
-the top's detailed routing, which stops after two passes and leaves 3,429
-violations, 133 of them shorts in LVS and 167 markers of the DRC deck; the
-RTL comparison of the top, where the synthesized netlist renames the page
-tracker's array bits; the tiles' rewired scan inputs in `equiv` and `rtl`,
-which the command can't list (a `tool:` row); flat timing across the tiles
-and the top, which fails in `func` as sign-off does (setup -41.9 ps, hold
--77.8 ps at SS and -72.8 ps at FF, with tile 0's outputs into channel 0's
-drain 69.5 ps short of hold), and has not finished in `shift` and
-`capture`; the top's cell count against the locked
-plan; surviving mutants that no specified behaviour can catch.
+the top's hold, which run E2 brings from -77.8 ps to -15.6 ps in `func`
+(tile 1's outputs into channel 0's drain at FF) but which misses by
+45.7 ps in `shift` and `capture`, on scan hops and host inputs into the
+AHB-Lite registers, whose test-mode tree runs 170 ps after group 0's; the
+groups' port-register arrivals, 40.3 ps apart at SS on E2 where the design
+review asks for 30 (TT and FF pass); sign-off's clock, electrical and
+whole-run verdicts on E2, not yet known (setup passes in every mode and
+corner reported so far in its timing reports, and no pin exceeds the slew limit); the
+top's detailed routing, which stops after two passes and leaves 4,455
+router violations in E2 (R2: 3,429 in sign-off's check, 133 shorts in
+LVS, 167 markers of the DRC deck); the RTL comparison of the top, where
+R2's synthesis renamed the page tracker's array bits (the flow's synthesis
+keeps them now, without a layout yet); the tiles' rewired scan inputs in
+`equiv` and `rtl`, which the command can't list (a `tool:` row); flat
+timing across the tiles and the top, which fails in `func` on R2 as
+sign-off did and has not finished in `shift` and `capture`; the top's cell
+count against the locked plan; surviving mutants that no specified
+behaviour can catch.
 
 ## Using the repository
 
@@ -115,7 +124,7 @@ plan; surviving mutants that no specified behaviour can catch.
 | `make tile-views-cts` | the tile's views from its clock tree stage, in `build/mtu_tile/views_cts` |
 | `make top-route MTU_TILE_VIEWS=build/mtu_tile/views_cts` | the top's clock tree, global route and detailed route (passes 0 to `TOP_DRT_END_ITER`) against the tile's clock-tree views, as in run R2; detailed routing restarts from a saved global route |
 | `make top-final MTU_TILE_VIEWS=build/mtu_tile/views` | the top's final database and GDS, with the tile's final views and GDS |
-| `make top-eco MTU_TILE_VIEWS=build/mtu_tile/views` | the ECO on the top's routed database (hold, slew, the `scan_clk0` port buffer), routed again in the variant `eco`, with its final database and GDS; `signoff ... -D variant=eco` judges it |
+| `make top-eco MTU_TILE_VIEWS=build/mtu_tile/views` | the ECO round on the top's routed database (group clock delays, clock-pin slew, the `scan_clk0` port buffer, slew, setup and hold repair), every net routed again in the variant `eco`, with its final database and GDS; `signoff ... -D variant=eco` judges it |
 | `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff` on the tile and then the top, and the project's own checks |
 
