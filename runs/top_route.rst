@@ -829,7 +829,7 @@ Sign-off's timing on E2's final database, with the tile's final views
 tile_views=build/mtu_tile/views --only slack,electrical,clocks``). The
 figures come from the run's own reports per mode and corner; its verdict,
 which waits for the clocks check, had not been printed when this record
-was written, and capture at FF had not been reported.
+was written.
 
 .. list-table::
    :header-rows: 1
@@ -843,9 +843,9 @@ was written, and capture at FF had not been reported.
    * - shift SS / TT / FF
      - +214.0 / +454.5 / +598.0
      - -45.7 (19) / -44.6 (32) / -42.8 (49)
-   * - capture SS / TT
-     - +536.1 / +713.6
-     - -45.7 (5) / met
+   * - capture SS / TT / FF
+     - +536.1 / +713.6 / +806.0
+     - -45.7 (5) / -44.6 (7) / -42.8 (30)
 
 .. code-block:: text
 

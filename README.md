@@ -51,8 +51,8 @@ specification's RTL freeze section).
 |---|---|---|---|
 | core clock, tile, setup over every mode and corner (sign-off) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2 |
 | hold, tile, every mode and corner (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
-| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | +1.2 ps (func, SS), met in every mode and corner reported (sign-off's timing reports, capture at FF not yet in); R2 -44.5 ps | E2 |
-| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | func: 0.0 ps SS, -3.5 ps TT, -15.6 ps FF (0, 2 and 22 endpoints); shift -45.7 ps SS, -44.6 ps TT, -42.8 ps FF; capture -45.7 ps SS (sign-off's timing reports, capture at FF not yet in); R2 -77.8 ps in func | E2 |
+| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | +1.2 ps (func, SS), met in every mode and corner (sign-off's timing reports); R2 -44.5 ps | E2 |
+| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | func: 0.0 ps SS, -3.5 ps TT, -15.6 ps FF (0, 2 and 22 endpoints); shift and capture -45.7 ps SS, -44.6 ps TT, -42.8 ps FF (sign-off's timing reports); R2 -77.8 ps in func | E2 |
 | groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 79.8 ps SS, 68.1 ps TT, 66.4 ps FF on R2's final database; 40.3 ps SS, 19.7 ps TT, 12.8 ps FF on E2's, with groups 1 to 3 delayed behind their muxes (`check_clocks.tcl`) | R2, E2 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.298 | top testbench `random_rate` |
@@ -101,7 +101,7 @@ AHB-Lite registers, whose test-mode tree runs 170 ps after group 0's; the
 groups' port-register arrivals, 40.3 ps apart at SS on E2 where the design
 review asks for 30 (TT and FF pass); sign-off's clock, electrical and
 whole-run verdicts on E2, not yet known (setup passes in every mode and
-corner reported so far in its timing reports, and no pin exceeds the slew limit); the
+corner in its timing reports, and no pin exceeds the slew limit); the
 top's detailed routing, which stops after two passes and leaves 4,455
 router violations in E2 (R2: 3,429 in sign-off's check, 133 shorts in
 LVS, 167 markers of the DRC deck); the RTL comparison of the top, where
