@@ -49,10 +49,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "mtu_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted by the flow after synthesis"
+reason = "scan flops and chains are inserted by the flow after synthesis; the stitching drives each tile's scan_in, which the RTL ties low, from a top chain flop, and with scan_en at 0 the tile never reads it (the tile's own equiv and rtl checks)"
 
 # Ports that the interface leaves unused
 [[allow]]
