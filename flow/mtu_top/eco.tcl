@@ -13,11 +13,10 @@ read_sdc $::env(MTU_FLOW_SDC)
 read_extracted 5_eco_start
 report_corner_timing $::env(REPORTS_DIR)/5_eco_start_timing.rpt
 
-# Cells before the repair
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Cells before the repair, kept for the round's later sessions
+source [file join [file dirname [info script]] eco_place.tcl]
+write_start_masters $::env(RESULTS_DIR)/5_eco_start_masters.txt
+set masters [read_start_masters $::env(RESULTS_DIR)/5_eco_start_masters.txt]
 
 remove_fillers
 
@@ -40,11 +39,25 @@ if {[$block findInst scan_clk0_port_buffer] eq "NULL"} {
 # afterwards, since the port budgets count from the registers' mean clock
 # arrival, which the delays move. Both steps come ahead of the hold repair,
 # which then sees the new arrivals. The first round (run E1) had neither.
+# A round on a database whose chains an earlier round built trims them
+# instead (MTU_ECO_CLOCKS = trim), on parasitics that now include the
+# chains' own nets.
 source [file join [file dirname [info script]] eco_clocks.tcl]
-set balance_buffers [balance_group_clocks \
-  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
-  [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 12]
-puts "group clock delay buffers: [llength $balance_buffers]"
+set clock_step balance
+if {[info exists ::env(MTU_ECO_CLOCKS)] && $::env(MTU_ECO_CLOCKS) ne ""} {
+  set clock_step $::env(MTU_ECO_CLOCKS)
+}
+if {$clock_step eq "balance"} {
+  set balance_buffers [balance_group_clocks \
+    [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 12]
+  puts "group clock delay buffers: [llength $balance_buffers]"
+} elseif {$clock_step eq "trim"} {
+  set trimmed [trim_group_clocks]
+  puts "group clock delay buffers taken out: [llength $trimmed] ([join $trimmed {, }])"
+} else {
+  error "MTU_ECO_CLOCKS: unknown clock step '$clock_step'"
+}
 set slew_buffers [repair_clock_sink_slew 55 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] 20]
 puts "clock slew buffers: [llength $slew_buffers]"
 read_sdc $::env(MTU_FLOW_SDC)
@@ -64,47 +77,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -verbos
 report_corner_timing $::env(REPORTS_DIR)/5_eco_setup_timing.rpt
 repair_timing -hold -hold_margin 5 -verbose
 
-# Placement of new and resized cells
-# Every other cell is locked, so the legalizer moves only what the repair
-# added or changed.
-set changed {}
-set resized {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    lappend resized $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "cells added: [expr {[llength $changed] - [llength $resized]}], resized: [llength $resized]"
-detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of changed nets
-# Every net on a new, resized or moved cell loses its detailed wires and is
-# routed again in the second part.
-set dirty [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $dirty] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "nets to route again: [dict size $dirty]"
+# Placement of new and resized cells, and their nets' wires (eco_place.tcl)
+# Hold in the test modes follows in sessions of its own
+# (eco_test_hold.tcl), since each mode's constraints are read there alone.
+destroy_changed_wires [place_changed_cells $masters]
 orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb

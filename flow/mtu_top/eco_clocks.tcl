@@ -150,6 +150,88 @@ proc balance_group_clocks {drive_master delay_master max_count} {
   return $added
 }
 
+# Number of buffers in a group's chain behind its mux
+proc group_chain_length {group} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst "group_clock_delay_${group}_$count"] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# The larger of the spreads of the groups' means at the two corners
+proc group_spread {means} {
+  set spread 0.0
+  foreach corner {slow fast} {
+    set values [lmap group {0 1 2 3} {dict get $means $group $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+  }
+  return $spread
+}
+
+# Take delay buffers out of the chains of a database that an earlier round
+# balanced. That round counted its buffers before the new nets had wires,
+# so its chains came out longer than estimated. Here the parasitics are
+# extracted, chain nets included. The latest group at the slow corner gives
+# back the buffer next to its mux as long as that narrows the spread at
+# both corners; the first one that does not is put back, and the trim
+# ends. The drive buffer at the chain's end stays. Returns the names of the
+# buffers taken out.
+proc trim_group_clocks {} {
+  sta::worst_slack_cmd max
+  set port_sinks [group_port_sinks]
+  set means [group_port_means $port_sinks]
+  set spread [group_spread $means]
+  set removed {}
+  while {1} {
+    set order [lsort -real -decreasing -index 1 \
+      [lmap group {0 1 2 3} {list $group [dict get $means $group slow]}]]
+    set group [lindex $order 0 0]
+    set count [group_chain_length $group]
+    puts [format "groups slow %s, spread %.1f ps; latest group %s has %d chain buffers" \
+      [join [lmap other {0 1 2 3} {format %.1f [dict get $means $other slow]}] " "] \
+      $spread $group $count]
+    if {$count < 2} {
+      break
+    }
+    set name "group_clock_delay_${group}_[expr {$count - 1}]"
+    set driver [[group_mux $group] findITerm Y]
+    set buffer [[ord::get_db_block] findInst $name]
+    if {$buffer eq "NULL" || [[$buffer findITerm A] getNet] ne [$driver getNet]} {
+      error "group $group: $name is not the buffer next to the mux"
+    }
+    set master [$buffer getMaster]
+    set location [$buffer getLocation]
+    set orient [$buffer getOrient]
+    remove_buffer_after_driver $driver
+    sta::worst_slack_cmd max
+    set trial [dict merge $means [group_port_means [dict create $group [dict get $port_sinks $group]]]]
+    set trial_spread [group_spread $trial]
+    puts [format "group %s without %s: slow %.1f fast %.1f ps, spread %.1f ps" $group $name \
+      [dict get $trial $group slow] [dict get $trial $group fast] $trial_spread]
+    if {$trial_spread >= $spread} {
+      # Back where it stood, so that it counts as unchanged
+      set buffer [buffer_after_driver $driver $master $name]
+      $buffer setOrient $orient
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      sta::worst_slack_cmd max
+      puts "group $group: $name put back"
+      break
+    }
+    lappend removed $name
+    set means $trial
+    set spread $trial_spread
+  }
+  foreach corner {slow fast} {
+    set values [lmap group {0 1 2 3} {dict get $means $group $corner}]
+    puts [format "groups %s port register means %s" $corner \
+      [join [lmap value $values {format %.1f $value}] " "]]
+  }
+  return $removed
+}
+
 # Clock pins of standard cells whose slew at the slow corner exceeds
 # limit_ps get a buffer of their own: on each clock net, the pins over the
 # limit move to a new net, driven by a buffer at their centroid that the old

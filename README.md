@@ -125,6 +125,7 @@ behaviour can catch.
 | `make top-route MTU_TILE_VIEWS=build/mtu_tile/views_cts` | the top's clock tree, global route and detailed route (passes 0 to `TOP_DRT_END_ITER`) against the tile's clock-tree views, as in run R2; detailed routing restarts from a saved global route |
 | `make top-final MTU_TILE_VIEWS=build/mtu_tile/views` | the top's final database and GDS, with the tile's final views and GDS |
 | `make top-eco MTU_TILE_VIEWS=build/mtu_tile/views` | the ECO round on the top's routed database (group clock delays, clock-pin slew, the `scan_clk0` port buffer, slew, setup and hold repair), every net routed again in the variant `eco`, with its final database and GDS; `signoff ... -D variant=eco` judges it |
+| `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco2/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco2`) | the second ECO round, on `eco`'s final database: it trims the group clock chains on extracted parasitics, repairs setup and hold in the functional mode and then hold in `shift` and `capture` under their own constraints (`eco_test_hold.tcl`), and routes every net again, in the variant `eco2` |
 | `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
 | `make signoff` | both levels to GDS, `signoff` on the tile and then the top, and the project's own checks |
 
