@@ -91,7 +91,11 @@ of 24 runs), placement, grid, macros, parasitics, corners, power, functional IR 
 the constraint checks (sdc, constrained, exceptions), goals and the tile
 level's own pass (levels), all in one whole run; and the project's chain, cell,
 scan flush, reset and shift IR checks on R2's final database; the
-hold-buffer share on E2's (8.58%, `check_cells.py`).
+hold-buffer share on E2's (8.58%, `check_cells.py`); on E2's top,
+`signoff`'s electrical check (every slew, capacitance and port-buffer
+limit) and, each run alone, equiv and rtl, which prove every register,
+output and macro input of the final netlist equal to the synthesized
+netlist and to the RTL with each tile's rewired `scan_in` held at 0.
 
 Open, each with its row in `signoff/pending`:
 the top's hold, which run E2 brings from -77.8 ps to -15.6 ps in `func`
@@ -104,10 +108,7 @@ whole-run verdicts on E2, not yet known (setup passes in every mode and
 corner in its timing reports, and no pin exceeds the slew limit); the
 top's detailed routing, which stops after two passes and leaves 4,455
 router violations in E2 (R2: 3,429 in sign-off's check, 133 shorts in
-LVS, 167 markers of the DRC deck); the RTL comparison of the top, where
-R2's synthesis renamed the page tracker's array bits (the flow's synthesis
-keeps them now, without a layout yet); the tiles' rewired scan inputs in
-`equiv` and `rtl`, which the command can't list (a `tool:` row); flat
+LVS, 167 markers of the DRC deck); flat
 timing across the tiles and the top, which fails in `func` on R2 as
 sign-off did and has not finished in `shift` and `capture`; the top's cell
 count against the locked plan; surviving mutants that no specified
