@@ -65,12 +65,18 @@ signoff-tile: tile-views
 
 # The top's clock tree and routing read the views of the tile's clock tree
 # stage, as in run R2, so that the top starts before the tile is routed;
-# the final stage and sign-off read the tile's final views and GDS.
+# the final stage, the ECO round and sign-off read the tile's final views
+# and GDS. The top handed off is the round eco (run E2): the second round
+# (eco2, run E3) closed hold in the test modes but broke setup on the
+# channel inputs (runs/top_route.rst).
+TOP_FINAL_VARIANT := eco
+TOP_FINAL := build/mtu_top/results/asap7/mtu_top/$(TOP_FINAL_VARIANT)
 signoff-top: tile-views
 	$(MAKE) tile-views-cts
 	$(MAKE) top-route MTU_TILE_VIEWS=$(TILE_VIEWS_CTS)
-	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
-	$(SIGNOFF) run signoff/mtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS)
+	$(MAKE) top-eco MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(SIGNOFF) run signoff/mtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) \
+	  -D variant=$(TOP_FINAL_VARIANT)
 
 # Own checks, on the final databases and on the netlists and parasitics
 # that the sign-off runs wrote
@@ -94,19 +100,19 @@ checks-tile: tile-views
 	  --tile-spef $(TILE_RESULTS)/6_final.spef --out $(CHECKS_OUT)/ir_shift_tile
 
 checks-top: tile-views
-	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) top-eco MTU_TILE_VIEWS=$(TILE_VIEWS)
 	mkdir -p $(CHECKS_OUT)
-	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt --top $(TOP_RESULTS)/scan_chains.txt
-	openroad -python -exit scripts/check_cells.py --odb $(TOP_RESULTS)/6_final.odb --level mtu_top
+	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt --top $(TOP_FINAL)/scan_chains.txt
+	openroad -python -exit scripts/check_cells.py --odb $(TOP_FINAL)/6_final.odb --level mtu_top
 	for corner in slow typical fast; do \
-	  MTU_CORNER=$$corner MTU_ODB=$(TOP_RESULTS)/6_final.odb MTU_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  MTU_CORNER=$$corner MTU_ODB=$(TOP_FINAL)/6_final.odb MTU_SPEF=$(TOP_FINAL)/6_final.spef \
 	  MTU_TILE_VIEWS=$(TILE_VIEWS) openroad -exit -no_init -threads 1 scripts/check_clocks.tcl || exit 1; \
 	done
-	python3 scripts/scan_flush.py --netlist $(TOP_RESULTS)/6_final.odb --netlist $(TILE_RESULTS)/6_final.odb \
-	  --top mtu_top --chains $(TOP_RESULTS)/scan_chains.txt --block-chains mtu_tile=$(TILE_VIEWS)/scan_chains.txt \
+	python3 scripts/scan_flush.py --netlist $(TOP_FINAL)/6_final.odb --netlist $(TILE_RESULTS)/6_final.odb \
+	  --top mtu_top --chains $(TOP_FINAL)/scan_chains.txt --block-chains mtu_tile=$(TILE_VIEWS)/scan_chains.txt \
 	  --stub-liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	  --jobs $(SIGNOFF_CORES) --work $(CHECKS_OUT)/scan_flush_top
-	python3 scripts/reset_xcheck.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(TILE_RESULTS)/6_final.v
+	python3 scripts/reset_xcheck.py --netlist $(TOP_FINAL)/6_final.v --netlist $(TILE_RESULTS)/6_final.v
 	python3 scripts/flat_timing.py -j $(SIGNOFF_CORES) --out $(CHECKS_OUT)/flat_timing
-	python3 scripts/ir_shift.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_RESULTS)/6_final.odb \
+	python3 scripts/ir_shift.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb \
 	  --tile-lib $(TILE_VIEWS)/mtu_tile_typical.lib --out $(CHECKS_OUT)/ir_shift

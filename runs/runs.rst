@@ -159,6 +159,17 @@ record beside this table.
      - 4,455 router violations after the second pass
      - 23,962.7 (8.58% hold buffers)
 
+   * - E3
+     - mtu_top
+     - 062fb14
+     - Second ECO round on E2's final database: one chain buffer out of group 1, functional repair, hold repair under the shift and then the capture constraints, every net routed again (two passes), fill, GDS
+     - -206.3 (flow extraction, final report; sign-off -192.1, all on the wr_ready inputs)
+     - -72,870.6
+     - +7.8 (slow), +2.5 (fast), flow extraction
+     - congestion left in the global route of the new nets
+     - 4,528 router violations after the second pass
+     - 24,031.6 (8.83% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 and E2).
+``top_route.rst`` (C2, R1, R2, E1, E2 and E3).
