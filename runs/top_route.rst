@@ -898,3 +898,175 @@ the same synthesis leaves none. Between the two runs only that hold and
 E2's added buffers changed, so those misses followed from the free tile
 scan inputs, not from the array bits' names. The rows ``mtu_top:equiv:macros``, ``mtu_top:rtl:macros``
 (both ``tool:``) and ``mtu_top:rtl:registers`` were taken out.
+
+Run E3: second ECO round on E2's top
+------------------------------------
+
+E3 is the round ``eco2`` (``make top-eco2``) on E2's final database and
+its extraction. It differs from E2's round in three steps:
+
+- The group clock chains are trimmed, not built: on the extraction, which
+  now includes the chains' own nets, the latest group at the slow corner
+  gives back the buffer next to its mux as long as the groups' spread at
+  both corners narrows (``trim_group_clocks`` in ``eco_clocks.tcl``).
+- After the functional repair, hold is repaired in ``shift`` and then in
+  ``capture``, each in a session of its own under that mode's constraints
+  as sign-off reads them (``eco_test_hold.tcl``). Nets that an earlier
+  session changed have no wires there and so no parasitics.
+- Every session legalizes only the cells that the round added or resized
+  since its start (``eco_place.tcl``).
+
+Routing is as in E2: every net again along its guides, two passes at
+twelve threads. The round was run with ``make -f flow/mtu_top/flow.mk
+.../eco2/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views`` (flow of
+commit f299c09), alone on the machine apart from short sign-off checks of
+E2 during its first hour.
+
+.. code-block:: text
+
+   groups slow 757.1 789.7 781.1 761.0, spread 32.6 ps; latest group 1 has 5 chain buffers
+   group 1 without group_clock_delay_1_4: slow 763.0 fast 469.5 ps, spread 24.7 ps
+   group 2 without group_clock_delay_2_3: slow 754.5 fast 471.2 ps, spread 24.7 ps
+   group 2: group_clock_delay_2_3 put back
+   [func]    Inserted 504 hold buffers.
+   [shift]   Found 136 endpoints with hold violations.  Inserted 124 hold buffers.
+   [capture] Found 286 endpoints with hold violations.  Inserted 293 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session, constraints
+     - setup, slow / fast (ps)
+     - hold, slow / fast (ps)
+   * - start (E2's extraction), flow
+     - +12.3 / +233.4
+     - -6.1 / -15.6
+   * - after the trim and the budgets, flow
+     - -5.1 / +212.0
+     - +4.0 / -15.6
+   * - after setup repair (5 ps margin), flow
+     - +6.9 / +212.0
+     - +4.0 / -15.6
+   * - shift, before / after its hold repair
+     - +227.6 / +605.9
+     - -33.3 / -38.7 before, +8.5 / +5.0 after
+   * - capture, before / after its hold repair
+     - +536.3 / +806.3
+     - -64.9 / -31.2 before, +8.5 / +5.0 after
+
+The route took 2 h 6 min: pin access 12 min 17 s, the first pass 58 min
+(43,629 violations), the second 67 min (4,528 left), with a peak of
+47.8 GB. Flow figures on the final database (the final report's
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E2
+     - E3
+   * - setup, slow / fast (ps)
+     - -9.4 / +222
+     - -206.3 (TNS -72,870.6) / +149.7
+   * - hold, slow / fast (ps)
+     - 0.0 / -15.6
+     - +7.8 / +2.5
+   * - groups' mean port-register arrivals, slow / fast (ps, flow's report)
+     - 32.6 / 9.5
+     - 24.3 / 24.7
+   * - router violations after two passes
+     - 4,455
+     - 4,528
+   * - IR drop, VDD / VSS (flow)
+     - 1.61% / 1.56%
+     - 1.59% / 1.55%
+
+The project's checks on E3's final database and its SPEF
+(``build/checks/e3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check_clocks.tcl``
+     - pass at every corner: the groups' mean port-register arrivals
+       spread over 22.3 ps at SS (0: 760.8, 1: 767.8, 2: 775.4, 3: 753.1),
+       10.2 ps at TT and 19.6 ps at FF, against 30 ps
+   * - ``check_cells.py``
+     - pass: 147,728 cells, 24,031.6 um2; SLVT 8.3%; hold buffers 8.83% of
+       cell area (29,108 cells, 2,122.0 um2)
+   * - ``check_chains.py``
+     - pass
+
+.. image:: e3_top_route.png
+   :width: 40%
+
+E3's routed top with fill, coloured as R2's above.
+
+Sign-off's timing on E3's final database, with the tile's final views
+(``signoff run signoff/mtu_top.toml -D variant=eco2 -D
+tile_views=build/mtu_tile/views --only slack,electrical``), from the
+run's reports per mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup (ps), endpoints
+     - worst hold (ps)
+   * - func SS / TT / FF
+     - -192.1 (563) / +31.8 / +150.7
+     - +6.2 / +3.4 / +2.0
+   * - shift SS / TT / FF
+     - +244.0 / +478.1 / +616.9
+     - +7.8 / +7.7 / +2.5
+   * - capture SS / TT / FF
+     - +538.3 / +714.9 / +810.5
+     - +7.8 / +7.7 / +1.4
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 3234 s
+   OPEN  slack        62 of 63 items passed, 3240 s
+           fail setup/func/SS: -0.19208 ns (at least 0), wr_ready[0] to
+             channel[0].unit.drain.wr_data[192]$_DFFE_PP_/D; 563 of 75939 endpoints miss
+   figures: period_ns=1.25 setup_slack_ns=-0.19208 hold_slack_ns=0.001424
+   SIGNOFF PARTIAL mtu_top (not signed off): 1 passed; open: slack
+
+In ``func`` every one of the 563 setup misses at SS starts at a
+``wr_ready`` input and ends in a drain's write data, address or mask
+registers; the worst path passes seven hold buffers between the port and
+the drain's write enable, six of them added by the shift and capture
+sessions:
+
+.. code-block:: text
+
+   0.5600    1.3816 ^ input external delay
+   0.0058    1.3874 ^ wr_ready[0] (in)
+   0.0351    1.4226 ^ hold47795/Y (BUFx2_ASAP7_75t_R)     capture session
+   0.0397    1.4622 ^ hold47728/Y (BUFx2_ASAP7_75t_R)     shift session
+   0.0364    1.4986 ^ hold47796/Y (BUFx2_ASAP7_75t_R)     capture session
+   0.0423    1.5409 ^ hold47702/Y (BUFx2_ASAP7_75t_R)     shift session
+   0.0592    1.6002 ^ hold47729/Y (BUFx2_ASAP7_75t_R)     shift session
+   0.0321    1.6322 ^ input5583/Y (BUFx2_ASAP7_75t_L)
+   0.0312    1.6634 ^ hold47703/Y (BUFx2_ASAP7_75t_R)     shift session
+   0.0294    1.6928 ^ hold47282/Y (BUFx2_ASAP7_75t_R)     functional session
+   ...
+  -0.1921   slack (VIOLATED)
+
+(The session of each buffer was read from the SPEF that each session
+wrote at its start: a buffer first named in the capture session's is the
+shift session's, one first named in the final SPEF the capture
+session's.) Away from the ``wr_ready`` inputs, setup holds by +11.4 ps at
+SS. The test sessions repaired hold with their own constraints alone, so
+they did not see that the channel inputs are the functional mode's
+tightest setup paths, and they saw the nets that the functional session
+had changed without wires, so with short delays; the capture session
+found 286 endpoints against sign-off's 30 at FF on E2. The next round
+keeps the test sessions away from paths that the functional mode times
+tightly: either they run first, on the start's full extraction, with the
+functional setup repair after them, or their repair is confined to the
+endpoints where sign-off's test modes miss (the AHB-Lite registers), or
+both. Taking the six buffers out of each ``wr_ready`` path needs a new
+route of those nets, which this session did not have the time for.
