@@ -998,6 +998,11 @@ The project's checks on E3's final database and its SPEF
        cell area (29,108 cells, 2,122.0 um2)
    * - ``check_chains.py``
      - pass
+   * - ``scan_flush.py``
+     - pass: 32 of 32 chains (4,804 to 4,872 flops) flushed on the final
+       netlist, 4,936 shift cycles
+   * - ``reset_xcheck.py``
+     - pass: no control output unknown after reset in the four-state simulation of the final netlists
 
 .. image:: e3_top_route.png
    :width: 40%
