@@ -55,6 +55,8 @@ if {$clock_step eq "balance"} {
 } elseif {$clock_step eq "trim"} {
   set trimmed [trim_group_clocks]
   puts "group clock delay buffers taken out: [llength $trimmed] ([join $trimmed {, }])"
+} elseif {$clock_step eq "none"} {
+  puts "group clocks left as they are"
 } else {
   error "MTU_ECO_CLOCKS: unknown clock step '$clock_step'"
 }
@@ -62,6 +64,18 @@ set slew_buffers [repair_clock_sink_slew 55 [[ord::get_db] findMaster BUFx4_ASAP
 puts "clock slew buffers: [llength $slew_buffers]"
 read_sdc $::env(MTU_FLOW_SDC)
 report_corner_timing $::env(REPORTS_DIR)/5_eco_clocks_timing.rpt
+
+# Hold buffers of the earlier round on paths that miss setup
+# (eco_unbuffer.tcl), for a round whose MTU_ECO_UNBUFFER names the earlier
+# round's start masters. The repairs below then see those paths without
+# them.
+set unbuffered_nets {}
+if {[info exists ::env(MTU_ECO_UNBUFFER)] && $::env(MTU_ECO_UNBUFFER) ne ""} {
+  source [file join [file dirname [info script]] eco_unbuffer.tcl]
+  set unbuffered_nets [unbuffer_setup_paths \
+    [read_start_masters $::env(MTU_ECO_UNBUFFER)] 10 20000]
+  report_corner_timing $::env(REPORTS_DIR)/5_eco_unbuffer_timing.rpt
+}
 
 # Slew, setup and hold
 # The Liberty limits are looser than the specification's slew limit of

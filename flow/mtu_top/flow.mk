@@ -116,7 +116,7 @@ TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_H
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-cts top-route top-final top-eco top-eco2
+.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
   $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/mtu_top_flow.sdc
@@ -160,18 +160,19 @@ TOP_ECO_DRT_END_ITER := $(TOP_DRT_END_ITER)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
 
 # $(1) variant, $(2) the variant it starts from, $(3) the clock step
-# (MTU_ECO_CLOCKS in eco.tcl: balance or trim), $(4) the test modes whose
-# hold gets a session of its own after the functional repair
-# (eco_test_hold.tcl)
+# (MTU_ECO_CLOCKS in eco.tcl: balance, trim or none), $(4) the test modes
+# whose hold gets a session of its own after the functional repair
+# (eco_test_hold.tcl), $(5) empty, or the start masters of the round whose
+# hold buffers leave the paths that miss setup (eco_unbuffer.tcl)
 define top_eco_round
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_clocks.tcl $(TOP_FLOW)/eco_place.tcl \
-  $(TOP_FLOW)/eco_test_hold.tcl
+  $(TOP_FLOW)/eco_test_hold.tcl $(TOP_FLOW)/eco_unbuffer.tcl $(5)
 	mkdir -p $$(@D)
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.odb $$(@D)/5_eco_start.odb
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_1_fill.sdc $$(@D)/5_eco_start.sdc
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/scan_chains.txt $$(@D)/scan_chains.txt
-	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_CLOCKS=$(3) \
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_CLOCKS=$(3) MTU_ECO_UNBUFFER=$(5) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(foreach mode,$(4),$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_MODE=$(mode) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_eco_$(mode) run &&) true
@@ -204,6 +205,18 @@ $(eval $(call top_eco_round,eco2,eco,trim,shift capture))
 
 top-eco2: top-eco
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO2_RESULTS)/6_final.gds
+
+# The round eco3 starts from eco2 (run E3), whose shift and capture sessions
+# put up to six hold buffers a path on the wr_ready inputs, the functional
+# mode's tightest setup paths. It takes the hold buffers that eco2 added off
+# the paths that miss setup, leaves the group clocks as they are, repairs
+# setup and then hold in the functional mode, which sees those paths, and
+# runs no test-mode session. Routing is as in eco2.
+TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco3
+$(eval $(call top_eco_round,eco3,eco2,none,,$(TOP_ECO2_RESULTS)/5_eco_start_masters.txt))
+
+top-eco3: top-eco2
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO3_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
 # Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.
