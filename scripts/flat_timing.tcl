@@ -156,19 +156,29 @@ puts "FLAT check_setup findings [llength $unclocked]"
 foreach line [lrange $unclocked 0 19] { puts "  $line" }
 
 # Slack
+# Each step prints its time, so that a session that runs long shows where.
+# The paths through the tiles' pins come one for each path group, so they
+# are sorted to put the worst first.
 set boundary [get_pins -of_objects $tiles]
 set figures {}
+set started [clock seconds]
+proc step {text} { puts "FLAT step [expr {[clock seconds] - $::started}] s: $text" }
 foreach {check side} {setup max hold min} {
   set wns [sta::worst_slack_cmd $side]
+  step "$check worst slack"
   set tns [sta::total_negative_slack_cmd $side]
   set failing [sta::endpoint_violation_count $side]
-  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1]
+  step "$check total and count"
+  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
+  step "$check worst path through the tiles' pins"
   set crossing_slack [expr {[llength $crossing] ? [ps [[lindex $crossing 0] slack]] : "none"}]
   dict set figures $check [list [ps $wns] [ps $tns] $failing $crossing_slack]
   report_checks -path_delay $side -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/boundary_$check.rpt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 -sort_by_slack > $out/boundary_$check.rpt
+  step "$check report through the tiles' pins"
   report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/worst_$check.rpt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 -sort_by_slack > $out/worst_$check.rpt
+  step "$check report"
 }
 
 # Verdict
