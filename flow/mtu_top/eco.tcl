@@ -69,12 +69,21 @@ report_corner_timing $::env(REPORTS_DIR)/5_eco_clocks_timing.rpt
 # (eco_unbuffer.tcl), for a round whose MTU_ECO_UNBUFFER names the earlier
 # round's start masters. The repairs below then see those paths without
 # them.
+# With MTU_ECO_PROTECT = 1 as well, the nets on those paths are kept from
+# the hold repair (setup_path_nets in eco_unbuffer.tcl).
 set unbuffered_nets {}
+set protected_nets {}
+set protect [expr {[info exists ::env(MTU_ECO_PROTECT)] && $::env(MTU_ECO_PROTECT) eq "1"}]
 if {[info exists ::env(MTU_ECO_UNBUFFER)] && $::env(MTU_ECO_UNBUFFER) ne ""} {
   source [file join [file dirname [info script]] eco_unbuffer.tcl]
+  if {$protect} {
+    set protected_nets [setup_path_nets 10 20000]
+  }
   set unbuffered_nets [unbuffer_setup_paths \
     [read_start_masters $::env(MTU_ECO_UNBUFFER)] 10 20000]
   report_corner_timing $::env(REPORTS_DIR)/5_eco_unbuffer_timing.rpt
+} elseif {$protect} {
+  error "MTU_ECO_PROTECT needs MTU_ECO_UNBUFFER"
 }
 
 # Slew, setup and hold
@@ -89,7 +98,15 @@ set_max_transition 288 [current_design]
 repair_design -verbose -slew_margin 0 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -verbose
 report_corner_timing $::env(REPORTS_DIR)/5_eco_setup_timing.rpt
+if {$protect} {
+  set protected_nets [extend_protected $protected_nets $masters]
+  protect_nets $protected_nets
+}
 repair_timing -hold -hold_margin 5 -verbose
+if {$protect} {
+  release_nets $protected_nets
+}
+report_corner_timing $::env(REPORTS_DIR)/5_eco_hold_timing.rpt
 
 # Placement of new and resized cells, and their nets' wires (eco_place.tcl)
 # Hold in the test modes follows in sessions of its own

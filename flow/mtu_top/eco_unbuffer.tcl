@@ -73,3 +73,106 @@ proc unbuffer_setup_paths {start_masters margin max_paths} {
   puts "unbuffer: removed [dict size $buffers] hold buffers; nets to route again: [llength $survivors]"
   return $survivors
 }
+
+# Nets on the paths whose setup slack at the slow corner lies under the
+# margin. A round that keeps hold repair off them marks them do-not-touch
+# around repair_timing -hold (protect_nets, release_nets): the repair then
+# delays only the branches whose endpoints miss hold, where the setup
+# slack lies. Run E4's hold repair put its buffers back on the shared
+# wr_ready[0] trunk (four of them ahead of the drain's decode) and missed
+# setup by 98.3 ps there after routing, while the 45 endpoints that miss
+# hold without them had 237 ps of setup slack or more.
+proc setup_path_nets {margin max_paths} {
+  set block [ord::get_db_block]
+  set path_ends [find_timing_paths -path_delay max -group_path_count $max_paths \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  if {[llength $path_ends] >= $max_paths} {
+    error "setup_path_nets: $max_paths or more endpoints under $margin ps; raise the bound"
+  }
+  set nets [dict create]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        set net [$iterm getNet]
+      } else {
+        set bterm [$block findBTerm [get_full_name $pin]]
+        if {$bterm eq "NULL"} {
+          error "setup_path_nets: no database pin or port for [get_full_name $pin]"
+        }
+        set net [$bterm getNet]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  puts "setup_path_nets: [llength $path_ends] endpoints under $margin ps, [dict size $nets] nets on their paths"
+  return [dict keys $nets]
+}
+
+proc protect_nets {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "protect_nets: $count of [llength $names] nets marked do-not-touch"
+  return $count
+}
+
+proc release_nets {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+# Cells that the round added since its start (not among the start masters)
+# and that sit on a protected net bring their other nets into the set, so
+# that a repeater the slew repair puts on a protected net protects its
+# output too.
+proc extend_protected {names start_masters} {
+  set block [ord::get_db_block]
+  set protected [dict create]
+  foreach name $names {
+    dict set protected $name 1
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $start_masters [$inst getName]]} {
+        continue
+      }
+      set nets {}
+      set touches 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        lappend nets [$net getName]
+        if {[dict exists $protected [$net getName]]} {
+          set touches 1
+        }
+      }
+      if {$touches} {
+        foreach name $nets {
+          if {![dict exists $protected $name]} {
+            dict set protected $name 1
+            set grown 1
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $protected]
+}

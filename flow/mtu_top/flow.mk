@@ -116,7 +116,7 @@ TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_H
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3
+.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
   $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/mtu_top_flow.sdc
@@ -163,7 +163,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
 # (MTU_ECO_CLOCKS in eco.tcl: balance, trim or none), $(4) the test modes
 # whose hold gets a session of its own after the functional repair
 # (eco_test_hold.tcl), $(5) empty, or the start masters of the round whose
-# hold buffers leave the paths that miss setup (eco_unbuffer.tcl)
+# hold buffers leave the paths that miss setup (eco_unbuffer.tcl), $(6) 1
+# to keep the functional hold repair off the nets of those paths
 define top_eco_round
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_clocks.tcl $(TOP_FLOW)/eco_place.tcl \
@@ -172,7 +173,7 @@ $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asa
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.odb $$(@D)/5_eco_start.odb
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_1_fill.sdc $$(@D)/5_eco_start.sdc
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/scan_chains.txt $$(@D)/scan_chains.txt
-	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_CLOCKS=$(3) MTU_ECO_UNBUFFER=$(5) \
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_CLOCKS=$(3) MTU_ECO_UNBUFFER=$(5) MTU_ECO_PROTECT=$(6) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco run
 	$(foreach mode,$(4),$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_MODE=$(mode) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_eco_$(mode) run &&) true
@@ -217,6 +218,17 @@ $(eval $(call top_eco_round,eco3,eco2,none,,$(TOP_ECO2_RESULTS)/5_eco_start_mast
 
 top-eco3: top-eco2
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO3_RESULTS)/6_final.gds
+
+# The round eco4 starts from eco3 (run E4), whose functional hold repair put
+# four buffers back on the wr_ready[0] trunk, where setup then missed by
+# 98.3 ps after routing. It takes eco3's hold buffers off the paths that
+# miss setup again, and keeps the hold repair off every net of those paths,
+# so that it delays only the branches whose endpoints miss hold.
+TOP_ECO4_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco4
+$(eval $(call top_eco_round,eco4,eco3,none,,$(TOP_ECO3_RESULTS)/5_eco_start_masters.txt,1))
+
+top-eco4: top-eco3
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO4_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
 # Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.
