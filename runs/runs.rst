@@ -170,6 +170,17 @@ record beside this table.
      - 4,528 router violations after the second pass
      - 24,031.6 (8.83% hold buffers)
 
+   * - E4
+     - mtu_top
+     - 062fb14
+     - Third ECO round on E3's final database: E3's seven hold buffers off the wr_ready[0] trunk, functional setup and hold repair only (98 hold buffers), every net routed again (two passes), fill, GDS
+     - -110.5 (flow extraction, final report; sign-off -98.3, all on wr_ready[0])
+     - -21,151.1
+     - +4.3 (slow), -2.0 (fast), flow extraction
+     - congestion left in the global route of the new nets
+     - 4,482 router violations after the second pass
+     - 24,039.1 (8.85% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1, E2 and E3).
+``top_route.rst`` (C2, R1, R2, E1, E2, E3 and E4).
