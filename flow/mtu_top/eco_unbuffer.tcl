@@ -11,15 +11,22 @@
 # path and put back only the hold delay that the functional mode needs,
 # with setup in view. Returns the nets whose wires must be routed again.
 
-# start_masters: the earlier round's start (read_start_masters,
-# eco_place.tcl); margin in ps; max_paths bounds the endpoints read.
-proc unbuffer_setup_paths {start_masters margin max_paths} {
-  set block [ord::get_db_block]
+# The worst path to each endpoint whose setup slack lies under the margin
+# (ps); max_paths bounds the endpoints read, and reaching it is an error.
+proc setup_path_ends {caller margin max_paths} {
   set path_ends [find_timing_paths -path_delay max -group_path_count $max_paths \
     -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
   if {[llength $path_ends] >= $max_paths} {
-    error "unbuffer: $max_paths or more endpoints under $margin ps; raise the bound"
+    error "$caller: $max_paths or more endpoints under $margin ps; raise the bound"
   }
+  return $path_ends
+}
+
+# start_masters: the earlier round's start (read_start_masters,
+# eco_place.tcl); margin and max_paths as in setup_path_ends.
+proc unbuffer_setup_paths {start_masters margin max_paths} {
+  set block [ord::get_db_block]
+  set path_ends [setup_path_ends unbuffer $margin $max_paths]
   set buffers [dict create]
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
@@ -84,11 +91,7 @@ proc unbuffer_setup_paths {start_masters margin max_paths} {
 # hold without them had 237 ps of setup slack or more.
 proc setup_path_nets {margin max_paths} {
   set block [ord::get_db_block]
-  set path_ends [find_timing_paths -path_delay max -group_path_count $max_paths \
-    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-  if {[llength $path_ends] >= $max_paths} {
-    error "setup_path_nets: $max_paths or more endpoints under $margin ps; raise the bound"
-  }
+  set path_ends [setup_path_ends setup_path_nets $margin $max_paths]
   set nets [dict create]
   foreach path_end $path_ends {
     foreach pin [[$path_end path] pins] {
