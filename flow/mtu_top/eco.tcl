@@ -108,6 +108,19 @@ if {$protect} {
 }
 report_corner_timing $::env(REPORTS_DIR)/5_eco_hold_timing.rpt
 
+# Nets for the test-mode sessions to keep off
+# A test-mode session reads that mode's constraints alone and so cannot
+# see functional setup. With MTU_ECO_PROTECT = 1 the nets on the paths
+# whose functional setup slack at the slow corner lies under 25 ps after
+# the repairs above are written for those sessions (eco_test_hold.tcl),
+# which mark them do-not-touch around their own hold repair. The margin
+# is wider than the 10 ps above, since a test-mode hold buffer of about
+# 10 ps on a path with less slack than that would miss setup again.
+if {$protect} {
+  write_net_names $::env(RESULTS_DIR)/5_eco_test_protected_nets.txt \
+    [setup_path_nets 25 20000]
+}
+
 # Placement of new and resized cells, and their nets' wires (eco_place.tcl)
 # Hold in the test modes follows in sessions of its own
 # (eco_test_hold.tcl), since each mode's constraints are read there alone.

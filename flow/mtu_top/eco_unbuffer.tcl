@@ -179,3 +179,31 @@ proc extend_protected {names start_masters} {
   }
   return [dict keys $protected]
 }
+
+# Net names, one a line, for a later session of the round (read_net_names)
+proc write_net_names {file names} {
+  if {![llength $names]} {
+    error "write_net_names: no nets for $file"
+  }
+  set channel [open $file w]
+  foreach name $names {
+    puts $channel $name
+  }
+  close $channel
+  puts "write_net_names: [llength $names] nets to $file"
+}
+
+proc read_net_names {file} {
+  set channel [open $file]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $channel
+  if {![llength $names]} {
+    error "read_net_names: $file is empty"
+  }
+  return $names
+}

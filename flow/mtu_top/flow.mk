@@ -164,7 +164,10 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco
 # whose hold gets a session of its own after the functional repair
 # (eco_test_hold.tcl), $(5) empty, or the start masters of the round whose
 # hold buffers leave the paths that miss setup (eco_unbuffer.tcl), $(6) 1
-# to keep the functional hold repair off the nets of those paths
+# to keep the functional hold repair off the nets of those paths (and the
+# test-mode sessions off the nets within 25 ps of missing setup), $(7) 1 to
+# keep the wires of the nets that the round did not touch
+# (MTU_ECO_KEEP_WIRES in eco_route.tcl)
 define top_eco_round
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_clocks.tcl $(TOP_FLOW)/eco_place.tcl \
@@ -175,14 +178,14 @@ $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asa
 	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/scan_chains.txt $$(@D)/scan_chains.txt
 	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_CLOCKS=$(3) MTU_ECO_UNBUFFER=$(5) MTU_ECO_PROTECT=$(6) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco run
-	$(foreach mode,$(4),$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_MODE=$(mode) \
+	$(foreach mode,$(4),$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_MODE=$(mode) MTU_ECO_PROTECT=$(6) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_test_hold.tcl RUN_LOG_NAME_STEM=5_eco_$(mode) run &&) true
 	test -s $$@
 
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb: $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb \
   $(TOP_FLOW)/eco_route.tcl $(TOP_FLOW)/extract.tcl
 	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) \
-	  MTU_ECO_DRT_CORES=$$(TOP_ECO_DRT_CORES) MTU_ECO_DRT_END_ITER=$$(TOP_ECO_DRT_END_ITER) \
+	  MTU_ECO_DRT_CORES=$$(TOP_ECO_DRT_CORES) MTU_ECO_DRT_END_ITER=$$(TOP_ECO_DRT_END_ITER) MTU_ECO_KEEP_WIRES=$(7) \
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
 	test -s $$@
 
@@ -223,9 +226,13 @@ top-eco3: top-eco2
 # four buffers back on the wr_ready[0] trunk, where setup then missed by
 # 98.3 ps after routing. It takes eco3's hold buffers off the paths that
 # miss setup again, and keeps the hold repair off every net of those paths,
-# so that it delays only the branches whose endpoints miss hold.
+# so that it delays only the branches whose endpoints miss hold. Hold in
+# shift and capture (E4: -2.0 and -7.6 ps at FF) gets sessions of its own
+# that keep off the nets within 25 ps of missing functional setup. The
+# round adds a few hundred cells, so only their nets and their neighbours'
+# are routed again, and every other net keeps its wires.
 TOP_ECO4_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco4
-$(eval $(call top_eco_round,eco4,eco3,none,,$(TOP_ECO3_RESULTS)/5_eco_start_masters.txt,1))
+$(eval $(call top_eco_round,eco4,eco3,none,shift capture,$(TOP_ECO3_RESULTS)/5_eco_start_masters.txt,1,1))
 
 top-eco4: top-eco3
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO4_RESULTS)/6_final.gds
