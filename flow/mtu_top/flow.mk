@@ -228,11 +228,13 @@ top-eco3: top-eco2
 # miss setup again, and keeps the hold repair off every net of those paths,
 # so that it delays only the branches whose endpoints miss hold. Hold in
 # shift and capture (E4: -2.0 and -7.6 ps at FF) gets sessions of its own
-# that keep off the nets within 25 ps of missing functional setup. The
-# round adds a few hundred cells, so only their nets and their neighbours'
-# are routed again, and every other net keeps its wires.
+# that keep off the nets within 25 ps of missing functional setup. Every
+# net is routed again as in eco3: with the wires of the untouched nets
+# kept (MTU_ECO_KEEP_WIRES = 1, 2,727 nets to route), the router's first
+# pass counted 1.59 million violations at a tenth of the die and filled
+# the machine's memory (47 GB), as in run E1, and was stopped.
 TOP_ECO4_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco4
-$(eval $(call top_eco_round,eco4,eco3,none,shift capture,$(TOP_ECO3_RESULTS)/5_eco_start_masters.txt,1,1))
+$(eval $(call top_eco_round,eco4,eco3,none,shift capture,$(TOP_ECO3_RESULTS)/5_eco_start_masters.txt,1))
 
 top-eco4: top-eco3
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO4_RESULTS)/6_final.gds
