@@ -155,27 +155,85 @@ puts "FLAT unannotated drivers $unannotated"
 puts "FLAT check_setup findings [llength $unclocked]"
 foreach line [lrange $unclocked 0 19] { puts "  $line" }
 
+# Slack at the tiles' pins
+# A tile pin is hierarchical and has no timing node of its own. Every path
+# through a tile's input pin reaches a leaf input inside the tile on that
+# pin's net, and every path through an output pin a leaf input outside the
+# tile, so the least slack over those leaf pins is the worst slack of any
+# path through the tiles' pins. The slacks are those that the timing update
+# left, and no path search of its own is needed: a search -through every
+# tile pin ran for more than 52 minutes in shift at SS (run E4). Pins on
+# the clock network are left out, since a tile's clock pins carry no data.
+proc boundary_leaf_pins {tiles} {
+  set leaves {}
+  foreach tile $tiles {
+    set prefix "[get_full_name $tile]/"
+    set length [string length $prefix]
+    foreach pin [get_pins -of_objects $tile] {
+      set direction [get_property $pin direction]
+      if {$direction ni {input output}} { error "tile pin [get_full_name $pin] has direction $direction" }
+      set connected [$pin connected_pin_iterator]
+      while {[$connected has_next]} {
+        set leaf [$connected next]
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} continue
+        set inside [string equal -length $length $prefix [get_full_name $leaf]]
+        if {($direction eq "input") == $inside} {
+          lappend leaves [list $leaf [get_full_name $pin]]
+        }
+      }
+      $connected finish
+    }
+  }
+  if {![llength $leaves]} { error "found no leaf pins behind the tiles' pins" }
+  return $leaves
+}
+
+# The least slack (ps) over the leaf pins for max or min, with the 20 worst
+# pins written to a report; "none" where no leaf pin is timed.
+proc boundary_slack {leaves side file} {
+  set rows {}
+  set untimed 0
+  set clock_pins 0
+  foreach pair $leaves {
+    lassign $pair leaf tile_pin
+    if {[llength [get_property $leaf clocks]]} { incr clock_pins; continue }
+    set slack [get_property $leaf slack_$side]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+      lappend rows [list $slack [get_full_name $leaf] $tile_pin]
+    } elseif {[string match -nocase *inf* $slack] || ([string is double -strict $slack] && abs($slack) >= 1e20)} {
+      incr untimed
+    } else {
+      error "unparsed slack '$slack' at [get_full_name $leaf]"
+    }
+  }
+  set rows [lsort -real -index 0 $rows]
+  set stream [open $file w]
+  puts $stream "Slack ($side) at the leaf pins behind the tiles' pins: [llength $rows] timed, $untimed untimed, $clock_pins on the clock network"
+  puts $stream [format "%10s  %-60s  %s" slack_ps leaf_pin tile_pin]
+  foreach row [lrange $rows 0 19] {
+    puts $stream [format "%10.1f  %-60s  %s" {*}$row]
+  }
+  close $stream
+  if {![llength $rows]} { return none }
+  return [format %.1f [lindex $rows 0 0]]
+}
+
 # Slack
 # Each step prints its time, so that a session that runs long shows where.
-# The paths through the tiles' pins come one for each path group, so they
-# are sorted to put the worst first.
-set boundary [get_pins -of_objects $tiles]
+set boundary [boundary_leaf_pins $tiles]
 set figures {}
 set started [clock seconds]
 proc step {text} { puts "FLAT step [expr {[clock seconds] - $::started}] s: $text" }
+step "[llength $boundary] leaf pins behind the tiles' pins"
 foreach {check side} {setup max hold min} {
   set wns [sta::worst_slack_cmd $side]
   step "$check worst slack"
   set tns [sta::total_negative_slack_cmd $side]
   set failing [sta::endpoint_violation_count $side]
   step "$check total and count"
-  set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
-  step "$check worst path through the tiles' pins"
-  set crossing_slack [expr {[llength $crossing] ? [ps [[lindex $crossing 0] slack]] : "none"}]
+  set crossing_slack [boundary_slack $boundary $side $out/boundary_$check.rpt]
+  step "$check slack at the tiles' pins"
   dict set figures $check [list [ps $wns] [ps $tns] $failing $crossing_slack]
-  report_checks -path_delay $side -through $boundary -group_path_count $path_count -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 -sort_by_slack > $out/boundary_$check.rpt
-  step "$check report through the tiles' pins"
   report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 -sort_by_slack > $out/worst_$check.rpt
   step "$check report"
