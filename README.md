@@ -129,9 +129,9 @@ them; the top's detailed routing, which stops after two passes and leaves
 4,455 router violations in E2, 4,528 in E3 and 4,482 in E4 (R2: 3,429 in sign-off's check,
 133 shorts in LVS, 167 markers of the DRC deck); flat timing across the
 tiles and the top, which fails in `func` on R2 and on E4 as sign-off did
-(E4: setup -93.7 ps at SS, hold -2.0 ps at FF), passes in `capture` at SS
-on E4, has not been run on E2 or E3, and has not finished in `shift`, where
-its query for the worst path through the tiles' pins does not end; the top's cell
+(E4: setup -93.7 ps at SS, hold -2.0 ps at FF), passes in `capture` and
+`shift` at SS on E4, and has not been run on E2 or E3 nor in the test
+modes at FF; the top's cell
 count against the locked plan; surviving mutants that no specified
 behaviour can catch.
 
