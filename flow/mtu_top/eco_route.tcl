@@ -17,11 +17,14 @@ read_sdc $::env(MTU_FLOW_SDC)
 # stopped. Each full route moves wires across the whole die, and so moved
 # hold by up to 9 ps and slew by up to 27 ps at places that the round did
 # not touch (runs E3 and E4).
-# With MTU_ECO_KEEP_WIRES = 1, for a round that adds a few hundred cells,
-# the untouched nets keep their wires. The nets of every cell that abuts a
-# new or resized one lose theirs as well, since the router derives a cell's
-# pin access from its neighbours, and a kept wire could end at an access
-# point that is no longer valid.
+# With MTU_ECO_KEEP_WIRES = 1 the untouched nets keep their wires. The nets
+# of every cell that abuts a new or resized one lose theirs as well, since
+# the router derives a cell's pin access from its neighbours, and a kept
+# wire could end at an access point that is no longer valid. On eco4's
+# database (856 new cells, 2,727 nets to route) the first pass still
+# counted 1.59 million violations at a tenth of the die, as in E1, at
+# 47 GB, and was stopped. The same steps on ORFS's gcd kept every
+# untouched wire and added no violation, so the cause lies in this database.
 source [file join [file dirname [info script]] eco_place.tcl]
 proc destroy_neighbour_wires {masters} {
   set block [ord::get_db_block]
