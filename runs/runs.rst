@@ -181,6 +181,17 @@ record beside this table.
      - 4,482 router violations after the second pass
      - 24,039.1 (8.85% hold buffers)
 
+   * - E5
+     - mtu_top
+     - 062fb14
+     - Fourth ECO round on E4's final database: eco3's hold buffers off the wr_ready[0] paths again, functional hold repair kept off their nets, hold in shift and capture kept off the nets within 25 ps of functional setup (661 buffers), a route keeping the untouched wires stopped at 1.59 million violations, then every net routed again (two passes), fill, GDS; the top handed off
+     - -89.9 (flow extraction, final report; sign-off -77.5, all on wr_ready[0])
+     - -19,778.8
+     - +9.4 (slow), +4.3 (fast), flow extraction; sign-off -0.6 (capture, FF, 2 endpoints)
+     - congestion left in the global route of the new nets
+     - 4,550 router violations after the second pass
+     - 24,101.7 (9.09% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1, E2, E3 and E4).
+``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4 and E5).
