@@ -46,13 +46,15 @@ run E5) on E4's database keeps its functional hold repair off the nets of
 the paths that miss setup and repairs hold in `shift` and `capture` too,
 kept off the nets within 25 ps of functional setup. In sign-off E5 meets
 hold in every mode and corner but one (-0.6 ps at two scan inputs in
-`capture` at FF), passes the electrical check and the groups' 30 ps
-spread, and misses setup only on the `wr_ready[0]` inputs, by 77.5 ps at
-SS (440 endpoints), where its shift session, which saw the trunk without
-wires, put three hold buffers back. E5 is the top that `make signoff`
+`capture` at FF), passes the electrical check, and misses setup only on
+the `wr_ready[0]` inputs, by 77.5 ps at SS (440 endpoints), where its
+shift session, which saw the trunk without wires, put three hold buffers
+back. The project's clock check finds the groups' spread within 30 ps at
+every corner. E5 is the top that `make signoff`
 hands off and judges, since a setup miss on one input's budget at SS
 weighs less than E2's hold misses of up to 45.7 ps in the test modes.
-The earlier round E1, which routed only the changed nets, did not finish.
+The earlier round E1, which routed only the changed nets, did not finish,
+nor did E5's first route, which kept the wires of the untouched nets.
 The figures below come from the runs named (C2 and R1 used the flow of
 commit 2f38413, R2 and E1 the flow of the commits that add their records,
 E2 the flow of commit 8e30983 on R2's database, E3 that of commit f299c09
