@@ -122,8 +122,9 @@ hold-buffer share on E2's (8.58%, `check_cells.py`); on E2's top,
 limit) and, each run alone, equiv and rtl, which prove every register,
 output and macro input of the final netlist equal to the synthesized
 netlist and to the RTL with each tile's rewired `scan_in` held at 0;
-on E5's top, the electrical check and the project's cell, clock, chain,
-scan flush and reset checks.
+on E5's top, the electrical check, equiv and rtl (each run alone, on the
+same terms as on E2), and the project's cell, clock, chain, scan flush and
+reset checks.
 
 Open, each with its row in `signoff/pending`:
 the top's timing, where E5 misses setup on the `wr_ready[0]` inputs by
@@ -132,7 +133,6 @@ the top's timing, where E5 misses setup on the `wr_ready[0]` inputs by
 setup on the same inputs by 192.1 and 98.3 ps); the ECO rounds' repairs
 see the nets whose wires they removed as free of delay, which put hold
 buffers back on the `wr_ready[0]` trunk in E4 and E5;
-equiv and rtl on E5, which have not been run (they passed on E2);
 sign-off's clock check on E2 to E5, which has not finished on any of
 them; the top's detailed routing, which stops after two passes and leaves
 4,455 router violations in E2, 4,528 in E3, 4,482 in E4 and 4,550 in E5 (R2: 3,429 in sign-off's check,
