@@ -75,7 +75,7 @@ TOP_FINAL := build/mtu_top/results/asap7/mtu_top/$(TOP_FINAL_VARIANT)
 signoff-top: tile-views
 	$(MAKE) tile-views-cts
 	$(MAKE) top-route MTU_TILE_VIEWS=$(TILE_VIEWS_CTS)
-	$(MAKE) top-eco4 MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) top-$(TOP_FINAL_VARIANT) MTU_TILE_VIEWS=$(TILE_VIEWS)
 	$(SIGNOFF) run signoff/mtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) \
 	  -D variant=$(TOP_FINAL_VARIANT)
 
@@ -101,7 +101,7 @@ checks-tile: tile-views
 	  --tile-spef $(TILE_RESULTS)/6_final.spef --out $(CHECKS_OUT)/ir_shift_tile
 
 checks-top: tile-views
-	$(MAKE) top-eco MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) top-$(TOP_FINAL_VARIANT) MTU_TILE_VIEWS=$(TILE_VIEWS)
 	mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt --top $(TOP_FINAL)/scan_chains.txt
 	openroad -python -exit scripts/check_cells.py --odb $(TOP_FINAL)/6_final.odb --level mtu_top

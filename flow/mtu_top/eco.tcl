@@ -73,7 +73,19 @@ report_corner_timing $::env(REPORTS_DIR)/5_eco_clocks_timing.rpt
 # the hold repair (setup_path_nets in eco_unbuffer.tcl).
 set unbuffered_nets {}
 set protected_nets {}
-set protect [expr {[info exists ::env(MTU_ECO_PROTECT)] && $::env(MTU_ECO_PROTECT) eq "1"}]
+# MTU_ECO_PROTECT = 2 (round eco5) leaves each endpoint's own net free
+# for the functional hold repair and has the test-mode sessions keep off
+# the nets protected before the repairs as well; 1 is round eco4's
+# recipe (every net of those paths, test-mode sessions off the 25 ps set
+# alone).
+set protect_level 0
+if {[info exists ::env(MTU_ECO_PROTECT)] && $::env(MTU_ECO_PROTECT) ne ""} {
+  set protect_level $::env(MTU_ECO_PROTECT)
+  if {$protect_level ni {0 1 2}} {
+    error "MTU_ECO_PROTECT: unknown level '$protect_level'"
+  }
+}
+set protect [expr {$protect_level > 0}]
 if {[info exists ::env(MTU_ECO_UNBUFFER)] && $::env(MTU_ECO_UNBUFFER) ne ""} {
   source [file join [file dirname [info script]] eco_unbuffer.tcl]
   if {$protect} {
@@ -100,6 +112,9 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -verbos
 report_corner_timing $::env(REPORTS_DIR)/5_eco_setup_timing.rpt
 if {$protect} {
   set protected_nets [extend_protected $protected_nets $masters]
+  if {$protect_level == 2} {
+    set protected_nets [free_endpoint_nets $protected_nets]
+  }
   protect_nets $protected_nets
 }
 repair_timing -hold -hold_margin 5 -verbose
@@ -116,9 +131,24 @@ report_corner_timing $::env(REPORTS_DIR)/5_eco_hold_timing.rpt
 # which mark them do-not-touch around their own hold repair. The margin
 # is wider than the 10 ps above, since a test-mode hold buffer of about
 # 10 ps on a path with less slack than that would miss setup again.
+# With MTU_ECO_PROTECT = 2 the nets protected above, found on the routed
+# extraction before the repairs, are written too: a net whose wires the
+# round took out has no parasitics here and so looks faster than it is. In round eco4 (run E5)
+# the wr_ready[0] trunk, after eco3's buffers had come off, looked 38 ps
+# clear of setup here, was left out, took three of the shift session's
+# hold buffers and missed setup by 77.5 ps after routing.
 if {$protect} {
+  set test_protected [dict create]
+  set found [setup_path_nets 25 20000]
+  if {$protect_level == 2} {
+    set found [concat $protected_nets $found]
+  }
+  foreach name $found {
+    dict set test_protected $name 1
+  }
+  puts "test-mode sessions keep off [dict size $test_protected] nets"
   write_net_names $::env(RESULTS_DIR)/5_eco_test_protected_nets.txt \
-    [setup_path_nets 25 20000]
+    [dict keys $test_protected]
 }
 
 # Placement of new and resized cells, and their nets' wires (eco_place.tcl)

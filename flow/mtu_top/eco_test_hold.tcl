@@ -30,12 +30,12 @@ set ::clock_tree_built 1
 read_sdc constraints/mtu_top_$mode.sdc
 puts "mode $mode clocks: [lmap clock [all_clocks] {get_name $clock}]"
 report_corner_timing $::env(REPORTS_DIR)/5_eco_${mode}_start_timing.rpt
-# With MTU_ECO_PROTECT = 1, the nets that the functional session found on
+# With MTU_ECO_PROTECT = 1 or 2, the nets that the functional session found on
 # paths within 25 ps of missing setup (eco.tcl) stay free of this mode's
 # hold buffers: this mode's constraints do not show their setup. A cell
 # that the round added on such a net brings its other nets into the set
 # (extend_protected).
-set protect [expr {[info exists ::env(MTU_ECO_PROTECT)] && $::env(MTU_ECO_PROTECT) eq "1"}]
+set protect [expr {[info exists ::env(MTU_ECO_PROTECT)] && $::env(MTU_ECO_PROTECT) in {1 2}}]
 set protected_nets {}
 if {$protect} {
   source [file join [file dirname [info script]] eco_unbuffer.tcl]

@@ -89,12 +89,22 @@ proc unbuffer_setup_paths {start_masters margin max_paths} {
 # wr_ready[0] trunk (four of them ahead of the drain's decode) and missed
 # setup by 98.3 ps there after routing, while the 45 endpoints that miss
 # hold without them had 237 ps of setup slack or more.
+# The endpoints of the paths found and, for each net, the number of those
+# paths that run through it, for free_endpoint_nets.
 proc setup_path_nets {margin max_paths} {
   set block [ord::get_db_block]
   set path_ends [setup_path_ends setup_path_nets $margin $max_paths]
   set nets [dict create]
+  set ::setup_path_endpoints {}
   foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
+    set pins [[$path_end path] pins]
+    # A path's pins run from its endpoint back to its startpoint.
+    if {[get_full_name [lindex $pins 0]] ne [get_full_name [[$path_end vertex] pin]]} {
+      error "setup_path_nets: the path's first pin [get_full_name [lindex $pins 0]] is not its endpoint"
+    }
+    lappend ::setup_path_endpoints [get_full_name [lindex $pins 0]]
+    set path_nets [dict create]
+    foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL" && $iterm ne ""} {
         set net [$iterm getNet]
@@ -106,12 +116,54 @@ proc setup_path_nets {margin max_paths} {
         set net [$bterm getNet]
       }
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] 1
+        dict set path_nets [$net getName] 1
       }
     }
+    foreach name [dict keys $path_nets] {
+      dict incr nets $name
+    }
   }
+  set ::setup_path_net_count $nets
   puts "setup_path_nets: [llength $path_ends] endpoints under $margin ps, [dict size $nets] nets on their paths"
   return [dict keys $nets]
+}
+
+# The protected nets less the net that now drives each endpoint that
+# setup_path_nets found, where that net ran through no other of its paths
+# (or is new): a hold buffer there delays that endpoint alone, whose setup
+# slack the repair checks, while a net shared by several paths (the
+# wr_ready[0] trunk and its branches) stays protected. Called after the
+# unbuffering and after extend_protected. With every net kept off, round
+# eco5's first try left functional hold at -46.2 ps at FF: the drain's
+# write registers of channel 0 take wr_ready[0] by a short branch as well
+# (an OR2 into the OA21 before each register), their clock is 82 ps later
+# than the registers' mean at FF, and the branch and the register inputs
+# were all on paths under 10 ps of setup.
+proc free_endpoint_nets {names} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach pin_name $::setup_path_endpoints {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "free_endpoint_nets: no database pin for $pin_name"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::setup_path_net_count $name] || [dict get $::setup_path_net_count $name] <= 1} {
+      dict set free $name 1
+    }
+  }
+  set kept {}
+  foreach name $names {
+    if {![dict exists $free $name]} {
+      lappend kept $name
+    }
+  }
+  puts "free_endpoint_nets: [dict size $free] endpoint nets left free of [llength $::setup_path_endpoints] endpoints; [llength $kept] of [llength $names] nets stay protected"
+  return $kept
 }
 
 proc protect_nets {names} {

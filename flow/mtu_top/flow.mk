@@ -116,7 +116,7 @@ TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_H
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4
+.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
   $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/mtu_top_flow.sdc
@@ -238,6 +238,23 @@ $(eval $(call top_eco_round,eco4,eco3,none,shift capture,$(TOP_ECO3_RESULTS)/5_e
 
 top-eco4: top-eco3
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO4_RESULTS)/6_final.gds
+
+# The round eco5 starts from eco4 (run E5), whose shift session put three
+# hold buffers back on the wr_ready[0] trunk: the trunk's nets had lost
+# their wires to eco4's unbuffering, looked 38 ps clear of setup after the
+# functional repairs and so were not among the nets that the test-mode
+# sessions kept off (setup -77.5 ps after routing). It takes eco4's hold
+# buffers off the paths that miss setup, as eco4 did with eco3's. The
+# functional hold repair keeps off the nets of those paths but for each
+# endpoint's own input net (MTU_ECO_PROTECT = 2, free_endpoint_nets in
+# eco_unbuffer.tcl), and the test-mode sessions keep off the nets found on
+# the routed extraction before the repairs as well (eco.tcl). Routing is
+# as in eco4.
+TOP_ECO5_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco5
+$(eval $(call top_eco_round,eco5,eco4,none,shift capture,$(TOP_ECO4_RESULTS)/5_eco_start_masters.txt,2))
+
+top-eco5: top-eco4
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO5_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
 # Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.
