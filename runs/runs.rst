@@ -192,6 +192,17 @@ record beside this table.
      - 4,550 router violations after the second pass
      - 24,101.7 (9.09% hold buffers)
 
+   * - E6
+     - mtu_top
+     - 062fb14
+     - Fifth ECO round on E5's final database: eco4's hold buffers off the paths under 10 ps of setup (134), functional hold repair free on each endpoint's own net and off the shared nets (173 buffers), shift and capture sessions also off the nets protected at the start (974 buffers), every net routed again (two passes), fill, GDS; not handed off
+     - -139.0 (flow extraction, final report; sign-off -125.8, 38 endpoints, all on wr_ready[0])
+     - -2,582.0
+     - +9.4 (slow), +3.9 (fast), flow extraction; sign-off met in every mode and corner (+0.3, capture, FF)
+     - congestion left in the global route of the new nets
+     - 4,683 router violations after the second pass
+     - 24,175.7 (9.37% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4 and E5).
+``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4, E5 and E6).
