@@ -116,7 +116,7 @@ TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_H
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5
+.PHONY: top-cts top-route top-final top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
   $(TOP_FLOW)/clock_groups.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/mtu_top_flow.sdc
@@ -189,6 +189,11 @@ $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb: $(TOP_WORK)/results/asap7/m
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
 	test -s $$@
 
+$(call top_eco_final,$(1))
+endef
+
+# The final report (with its extraction) and GDS of a round's variant $(1)
+define top_eco_final
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_final.gds: $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb \
   $(TOP_FLOW)/pre_final_report.tcl $(TOP_FLOW)/post_final_report.tcl
 	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ROUTE_CORES) do-6_report
@@ -255,6 +260,43 @@ $(eval $(call top_eco_round,eco5,eco4,none,shift capture,$(TOP_ECO4_RESULTS)/5_e
 
 top-eco5: top-eco4
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO5_RESULTS)/6_final.gds
+
+# Threshold-voltage round on the routed database (eco_vt.tcl): $(1)
+# variant, $(2) the variant it starts from. Cells on the paths that miss
+# setup take their super-low threshold twin, whose footprint and pins are
+# the same, unless a hold path in func, shift or capture then falls under
+# its margin. The wires stay; the final report extracts again and the GDS
+# is written anew.
+define top_vt_round
+$(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
+  $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_unbuffer.tcl $(TOP_FLOW)/eco_place.tcl
+	mkdir -p $$(@D)
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.odb $$(@D)/5_eco_start.odb
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_1_fill.sdc $$(@D)/5_eco_start.sdc
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(2)/scan_chains.txt $$(@D)/scan_chains.txt
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_VT_STEP=swap \
+	  RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt run
+	$(foreach mode,shift capture,$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_VT_STEP=check \
+	  MTU_ECO_MODE=$(mode) RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt_$(mode) run &&) true
+	test -s $$@
+
+$(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb: $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb
+	cp $$< $$@
+	cp $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_start.sdc $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.sdc
+
+$(call top_eco_final,$(1))
+endef
+
+# The round eco6 starts from eco5 (run E6), which met hold everywhere and
+# missed functional setup at the slow corner by 125.8 ps behind hold
+# buffers that its sessions had added on views where changed nets had no
+# wires; on E6's extraction those paths keep 26 to 100 ps of hold slack at
+# FF in func and capture.
+TOP_ECO6_RESULTS := $(TOP_WORK)/results/asap7/mtu_top/eco6
+$(eval $(call top_vt_round,eco6,eco5))
+
+top-eco6: top-eco5
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_ECO6_RESULTS)/6_final.gds
 
 # Bumps as feed points on the M9 straps, for the drop analysis
 # Sign-off reads them from a committed copy, signoff/mtu_top.power.toml.
