@@ -66,11 +66,10 @@ signoff-tile: tile-views
 # The top's clock tree and routing read the views of the tile's clock tree
 # stage, as in run R2, so that the top starts before the tile is routed;
 # the final stage, the ECO round and sign-off read the tile's final views
-# and GDS. The top handed off is the fourth ECO round (eco4, run E5),
-# which meets hold but at two scan inputs (-0.6 ps) and misses setup only
-# on the wr_ready[0] inputs; the first round (eco, run E2) missed hold by up
-# to 45.7 ps in the test modes (runs/top_route.rst).
-TOP_FINAL_VARIANT := eco4
+# and GDS. The top handed off is the threshold-voltage round (eco6, run
+# E7) on the fifth ECO round, whose setup and hold sign-off meets in every
+# mode and corner; the rounds before it are in runs/top_route.rst.
+TOP_FINAL_VARIANT := eco6
 TOP_FINAL := build/mtu_top/results/asap7/mtu_top/$(TOP_FINAL_VARIANT)
 signoff-top: tile-views
 	$(MAKE) tile-views-cts

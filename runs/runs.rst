@@ -203,6 +203,17 @@ record beside this table.
      - 4,683 router violations after the second pass
      - 24,175.7 (9.37% hold buffers)
 
+   * - E7
+     - mtu_top
+     - 062fb14
+     - Threshold-voltage round on E6's final database: 632 cells on the paths under 15 ps of functional setup swapped to their super-low threshold twin (641 swapped, 9 taken back by the functional hold check, none by shift or capture), no cell added, E6's wires kept, final report and GDS; the top handed off
+     - +13.1 (flow extraction, final report; sign-off +26.2, met in every mode and corner)
+     - 0
+     - +9.4 (slow), +3.9 (fast), flow extraction; sign-off met in every mode and corner (+0.3, capture, FF)
+     - E6's route
+     - 4,683 router violations (E6's wires)
+     - 24,175.7 (9.37% hold buffers)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4, E5 and E6).
+``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4, E5, E6 and E7).

@@ -50,9 +50,8 @@ hold in every mode and corner but one (-0.6 ps at two scan inputs in
 the `wr_ready[0]` inputs, by 77.5 ps at SS (440 endpoints), where its
 shift session, which saw the trunk without wires, put three hold buffers
 back. The project's clock check finds the groups' spread within 30 ps at
-every corner. E5 is the top that `make signoff`
-hands off and judges, since a setup miss on one input's budget at SS
-weighs less than E2's hold misses of up to 45.7 ps in the test modes.
+every corner. E5 was the top that `make signoff`
+handed off until run E7.
 A fifth round (`eco5`, run E6) on E5's database takes those buffers off
 again, lets the functional hold repair delay each endpoint's own input net
 while the shared `wr_ready[0]` nets stay protected, and keeps the test-mode
@@ -60,14 +59,31 @@ sessions off the nets protected at the start. In sign-off E6 meets hold in every
 electrical and equiv checks, but misses setup in `func` at SS by 125.8 ps
 at 38 endpoints (E5: 77.5 ps at 440), behind a chain of its capture
 session's hold buffers on a branch of the `wr_ready[0]` decode. Its worst
-miss is larger than E5's, so E6 is not handed off.
+miss is larger than E5's, so E6 was not handed off.
+On E6's own extraction those paths kept 26 to 100 ps of hold slack at FF
+in `func` and `capture`: the rounds' hold buffers had been added on views
+where the nets that a round changed had no wires and looked faster than
+they are. The threshold-voltage round `eco6` (run E7) therefore adds no
+cell and routes nothing: the 641 cells on the paths under 15 ps of
+functional setup take their super-low threshold twin, whose footprint and
+pins are the same, and a swap comes back where a hold path in `func`,
+`shift` or `capture` then falls under 10 ps (9 came back, 632 stay). In
+sign-off's timing E7 meets setup (+26.2 ps, `func` at SS; the
+`wr_ready[0]` paths +73.7 ps, against E6's -125.8 ps) and hold (+0.3 ps,
+`capture` at FF) in every mode and corner, and passes the electrical and
+equiv checks; the slack check's only failure is the request to remove the
+pending row that its misses had. Flat timing across the tiles and the top
+passes in every mode at both corners. E7 is the top that `make signoff`
+hands off and judges. Its wires are E6's, with 4,683 router violations
+left.
 The earlier round E1, which routed only the changed nets, did not finish,
 nor did E5's first route, which kept the wires of the untouched nets.
 The figures below come from the runs named (C2 and R1 used the flow of
 commit 2f38413, R2 and E1 the flow of the commits that add their records,
 E2 the flow of commit 8e30983 on R2's database, E3 that of commit f299c09
 on E2's, E4 that of commit 50ba98e on E3's, E5 that of commit 373eeb4
-on E4's, E6 that of commit 09b55b8 on E5's); `runs/` holds their records. The top's synthesis has kept the
+on E4's, E6 that of commit 09b55b8 on E5's, E7 that of commit 13522fa
+on E6's); `runs/` holds their records. The top's synthesis has kept the
 RTL's register names of the page tracker's arrays since commit e07b8a3,
 after R2 was synthesized, so a rebuild of the top from this checkout
 starts from a new synthesis and does not repeat R2 or the ECO runs.
@@ -85,21 +101,21 @@ specification's RTL freeze section).
 |---|---|---|---|
 | core clock, tile, setup over every mode and corner (sign-off) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2 |
 | hold, tile, every mode and corner (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
-| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | +1.2 ps (func, SS), met in every mode and corner (sign-off's timing reports); R2 -44.5 ps; E3 -192.1 ps (func, SS, 563 endpoints, all from the `wr_ready` inputs; +11.4 ps elsewhere); E4 -98.3 ps (func, SS, 404 endpoints, all from `wr_ready[0]`); E5 (handed off) -77.5 ps (func, SS, 440 endpoints, all from `wr_ready[0]`), met elsewhere (TT +116.9, FF +197.6; shift and capture +268.8 ps and more); E6 -125.8 ps (func, SS, 38 endpoints, all from `wr_ready[0]`), met elsewhere | E2, E3, E4, E5, E6 |
-| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | func: 0.0 ps SS, -3.5 ps TT, -15.6 ps FF (0, 2 and 22 endpoints); shift and capture -45.7 ps SS, -44.6 ps TT, -42.8 ps FF (sign-off's timing reports); R2 -77.8 ps in func; E3 met in every mode and corner (worst +1.4 ps, capture at FF; func +6.2 / +3.4 / +2.0 ps); E4 -7.6 ps in capture at FF (260 endpoints), -2.0 ps in func and shift at FF (1); E5 (handed off) met in every mode and corner but `capture` at FF, -0.6 ps at 2 endpoints (`scan_in[0]` into channel 0's fill); func +6.5 / +4.0 / +4.3 ps; E6 met in every mode and corner (worst +0.3 ps, capture at FF) | E2, E3, E4, E5, E6 |
-| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 79.8 ps SS, 68.1 ps TT, 66.4 ps FF on R2's final database; 40.3 ps SS, 19.7 ps TT, 12.8 ps FF on E2's, with groups 1 to 3 delayed behind their muxes; 22.3 ps SS, 10.2 ps TT, 19.6 ps FF on E3's, with one buffer fewer in group 1; 21.4, 9.9 and 19.3 ps on E4's; 21.8 ps SS, 10.3 ps TT, 19.7 ps FF on E5's; 22.5, 10.6 and 19.2 ps on E6's (`check_clocks.tcl`) | R2, E2, E3, E4, E5, E6 |
+| core clock, top, setup over every mode and corner (sign-off, routed top with violations) | 1.25 ns, 38 ps uncertainty, 5% OCV | +1.2 ps (func, SS), met in every mode and corner (sign-off's timing reports); R2 -44.5 ps; E3 -192.1 ps (func, SS, 563 endpoints, all from the `wr_ready` inputs; +11.4 ps elsewhere); E4 -98.3 ps (func, SS, 404 endpoints, all from `wr_ready[0]`); E5 -77.5 ps (func, SS, 440 endpoints, all from `wr_ready[0]`), met elsewhere (TT +116.9, FF +197.6; shift and capture +268.8 ps and more); E6 -125.8 ps (func, SS, 38 endpoints, all from `wr_ready[0]`), met elsewhere; E7 (handed off) +26.2 ps (func, SS), met in every mode and corner (TT +135.6, FF +178.8; shift +279.2 ps and more, capture +536.1 ps and more) | E2, E3, E4, E5, E6, E7 |
+| hold, top, every mode and corner (sign-off, routed top with violations) | 0 ps, 8 ps uncertainty | func: 0.0 ps SS, -3.5 ps TT, -15.6 ps FF (0, 2 and 22 endpoints); shift and capture -45.7 ps SS, -44.6 ps TT, -42.8 ps FF (sign-off's timing reports); R2 -77.8 ps in func; E3 met in every mode and corner (worst +1.4 ps, capture at FF; func +6.2 / +3.4 / +2.0 ps); E4 -7.6 ps in capture at FF (260 endpoints), -2.0 ps in func and shift at FF (1); E5 met in every mode and corner but `capture` at FF, -0.6 ps at 2 endpoints (`scan_in[0]` into channel 0's fill); func +6.5 / +4.0 / +4.3 ps; E6 met in every mode and corner (worst +0.3 ps, capture at FF); E7 (handed off) met in every mode and corner (worst +0.3 ps, capture at FF; func +7.0 / +4.8 / +3.9 ps) | E2, E3, E4, E5, E6, E7 |
+| groups' mean port-register arrival, top (design review DR-9) | within 30 ps | 79.8 ps SS, 68.1 ps TT, 66.4 ps FF on R2's final database; 40.3 ps SS, 19.7 ps TT, 12.8 ps FF on E2's, with groups 1 to 3 delayed behind their muxes; 22.3 ps SS, 10.2 ps TT, 19.6 ps FF on E3's, with one buffer fewer in group 1; 21.4, 9.9 and 19.3 ps on E4's; 21.8 ps SS, 10.3 ps TT, 19.7 ps FF on E5's; 22.5, 10.6 and 19.2 ps on E6's and on E7's (`check_clocks.tcl`) | R2, E2, E3, E4, E5, E6, E7 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.298 | top testbench `random_rate` |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
 | coverage, lines and branches, both levels | 90% | 100% (three reasoned exclusions at the top) | `signoff` coverage |
 | tile outline | 2.5:1 at 52% | 2.49:1, 51.9% at the floorplan, 57.6% routed | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline, free in the tile's LEF | T4 |
-| SLVT share, tile / top | 28% of cells | 11.3% / 8.7% (final database) | T4 / R2 |
-| hold buffers, tile / top | 8% / 10% of cell area | 1.85% / 8.58% on E2's final database (6.90% in R2 with hold open; 8.83% in E3; 8.85% in E4); 9.09% on E5's (30,047 cells, 2,190.4 um2); 9.37% on E6's (31,060 cells, 2,264.3 um2) | T4 / E2, E3, E4, E5, E6 |
+| SLVT share, tile / top | 28% of cells | 11.3% / 8.7% (final database; E7 8.7%, 13,020 cells) | T4 / R2, E7 |
+| hold buffers, tile / top | 8% / 10% of cell area | 1.85% / 8.58% on E2's final database (6.90% in R2 with hold open; 8.83% in E3; 8.85% in E4); 9.09% on E5's (30,047 cells, 2,190.4 um2); 9.37% on E6's and on E7's (31,060 cells, 2,264.3 um2) | T4 / E2, E3, E4, E5, E6, E7 |
 | tile clock insertion and skew at SS | | 315 ps mean, 41.7 ps skew | T4 |
 | static IR drop at 1.25 x power, tile | 0.4% (0.5% at 1.25 x) | functional: passes sign-off; shift: 0.257% VDD, 0.248% VSS | T4 |
-| static IR drop at 1.25 x power, top | 2.0% of the 3% per rail (2.5% at 1.25 x) | functional (sign-off, with the tiles): 1.58% VDD, 1.37% VSS; shift, on the routed top: 2.337% VDD, 2.265% VSS, 2.567% and 2.482% with the tile's | R2 |
-| scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%); all 32 flushed on R2's final database | R2 |
+| static IR drop at 1.25 x power, top | 2.0% of the 3% per rail (2.5% at 1.25 x) | functional (sign-off, with the tiles): 1.58% VDD, 1.37% VSS; shift, on the routed top: 2.337% VDD, 2.265% VSS, 2.567% and 2.482% with the tile's (R2; the same figures on E7) | R2, E7 |
+| scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%); all 32 flushed on R2's final database and on E7's | R2, E7 |
 | planned size, tile | 50,000 cells (bar 75,000) | 43,513 after synthesis, 46,570 routed | T4 |
 | planned size, top's own logic | 30,000 cells (bar 45,000) | 99,673 after synthesis (pending); 101,722 with tiles and SRAMs in C2 | P1, C2 |
 | top outline | | die 301.97 x 752.76 um, core 297.65 x 748.44 um | C2 |
@@ -132,28 +148,33 @@ output and macro input of the final netlist equal to the synthesized
 netlist and to the RTL with each tile's rewired `scan_in` held at 0;
 on E5's top, the electrical check, equiv and rtl (each run alone, on the
 same terms as on E2), and the project's cell, clock, chain, scan flush and
-reset checks.
+reset checks; on E7's top, the one handed off, `signoff`'s slack check
+(setup and hold met in every mode and corner, `--only
+slack,electrical,equiv`, whose only failure is the request to remove the
+pending row of the misses it no longer finds; the row is removed), its
+electrical check and equiv, and the project's flat timing (every mode,
+both corners), cell, clock spread, chain, scan flush, reset and shift IR
+checks.
 
 Open, each with its row in `signoff/pending`:
-the top's timing, where E5 misses setup on the `wr_ready[0]` inputs by
-77.5 ps at SS and hold at two scan inputs by 0.6 ps in `capture` at FF
-(E2 missed hold by up to 45.7 ps in the test modes, E3 and E4 missed
-setup on the same inputs by 192.1 and 98.3 ps); the ECO rounds' repairs
-see the nets whose wires they removed as free of delay, which put hold
-buffers back on the `wr_ready[0]` trunk in E4 and E5; on those inputs
-functional setup at SS and hold at FF (in `func` and `capture`) pull the
-same paths both ways, since channel 0's drain write registers are clocked
-82 ps after the registers' mean at FF (E6, which meets hold everywhere, misses setup there by 125.8 ps at 38
-endpoints behind a chain of its capture session's hold buffers);
-sign-off's clock check on E2 to E6, which has not finished on any of
-them; the top's detailed routing, which stops after two passes and leaves
-4,455 router violations in E2, 4,528 in E3, 4,482 in E4, 4,550 in E5 and 4,683 in E6 (R2: 3,429 in sign-off's check,
-133 shorts in LVS, 167 markers of the DRC deck); flat timing across the
-tiles and the top, which fails in `func` on R2, E4 and E5 as sign-off did
-(E5: setup -76.0 ps at SS, 426 endpoints; hold met), passes in `shift`
-and `capture` at both corners on E5, and has not been run on E2, E3 or E6; the top's cell
-count against the locked plan; surviving mutants that no specified
-behaviour can catch.
+sign-off's clock check on E2 to E7, which has not finished on any of them
+(on E7 it ran beside the other checks and had not finished when this was
+written); `signoff`'s rtl check, which has not been run on E7 (E7 differs
+from E6 in cell flavours only, and equiv passes on it); the top's detailed
+routing, which stops after two passes and leaves
+4,455 router violations in E2, 4,528 in E3, 4,482 in E4, 4,550 in E5 and
+4,683 in E6 and E7, whose wires are E6's (R2: 3,429 in sign-off's check,
+133 shorts in LVS, 167 markers of the DRC deck; routing, drc and lvs have
+not been run on E2 to E7); the top's cell count against the locked plan;
+surviving mutants that no specified behaviour can catch.
+Found and not yet mended: each ECO round added one more buffer on the
+`scan_clk0` port (five on E7, about 9 ps each at FF in the test modes'
+clock of group 0 and the fabric domain), since `eco.tcl` looks for the
+first one by a name that `insert_buffer` extends with a number; and the
+rounds' repairs still see the nets whose wires they took out as free of
+delay, which set the hold buffers that E7's swaps then had to outrun.
+The history of the top's timing (E2 to E6) is in the targets table above
+and in `runs/top_route.rst`.
 
 ## Using the repository
 
@@ -169,10 +190,11 @@ behaviour can catch.
 | `make top-eco MTU_TILE_VIEWS=build/mtu_tile/views` | the ECO round on the top's routed database (group clock delays, clock-pin slew, the `scan_clk0` port buffer, slew, setup and hold repair), every net routed again in the variant `eco`, with its final database and GDS; `signoff ... -D variant=eco` judges it |
 | `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco2/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco2`) | the second ECO round, on `eco`'s final database: it trims the group clock chains on extracted parasitics, repairs setup and hold in the functional mode and then hold in `shift` and `capture` under their own constraints (`eco_test_hold.tcl`), and routes every net again, in the variant `eco2` |
 | `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco3/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco3`) | the third ECO round, on `eco2`'s final database: it takes the hold buffers that `eco2` added off the paths that miss setup (`eco_unbuffer.tcl`), repairs setup and hold in the functional mode only, and routes every net again, in the variant `eco3` (run E4) |
-| `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco4/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco4`) | the fourth ECO round, on `eco3`'s final database: as `eco3`, with the functional hold repair kept off every net of the paths that missed setup, then hold in `shift` and `capture` kept off the nets within 25 ps of functional setup, and every net routed again, in the variant `eco4` (run E5, the top handed off) |
+| `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco4/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco4`) | the fourth ECO round, on `eco3`'s final database: as `eco3`, with the functional hold repair kept off every net of the paths that missed setup, then hold in `shift` and `capture` kept off the nets within 25 ps of functional setup, and every net routed again, in the variant `eco4` (run E5) |
 | `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco5/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco5`) | the fifth ECO round, on `eco4`'s final database: as `eco4`, with the functional hold repair free on each endpoint's own net and the test-mode sessions kept off the nets protected at the start as well, in the variant `eco5` (run E6, not handed off) |
+| `make -f flow/mtu_top/flow.mk build/mtu_top/results/asap7/mtu_top/eco6/6_final.gds MTU_TILE_VIEWS=build/mtu_tile/views` (or `make top-eco6`) | the threshold-voltage round on `eco5`'s final database (`eco_vt.tcl`): cells on the paths under 15 ps of functional setup take their super-low threshold twin, taken back where a hold path in `func`, `shift` or `capture` falls under 10 ps; no routing; final report and GDS in the variant `eco6` (run E7, the top handed off) |
 | `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
-| `make signoff` | both levels to GDS, the top through the four ECO rounds to `eco4` (run E5), `signoff` on the tile and then on that top, and the project's own checks on it |
+| `make signoff` | both levels to GDS, the top through the five ECO rounds and the threshold-voltage round to `eco6` (run E7), `signoff` on the tile and then on that top, and the project's own checks on it |
 
 The test command is `make ci`; `.ci/run` installs what it needs from Debian
 and calls it, with an empty home. It takes about 45 minutes, most of it the
