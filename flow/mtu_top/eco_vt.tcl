@@ -16,9 +16,20 @@
 # functional session and in one session for each test mode, each reading
 # its own mode's constraints on the routed extraction.
 #
-# MTU_ECO_VT_STEP = swap: the functional session (flow constraints),
-# from 5_eco_start.odb to 5_eco_placed.odb. MTU_ECO_VT_STEP = check with
-# MTU_ECO_MODE = shift or capture: a test-mode session on 5_eco_placed.odb.
+# MTU_ECO_VT_STEP = swap: the functional session (flow constraints) on
+# 5_eco_start.odb, which writes the list of swapped cells
+# (5_eco_vt_swapped.txt). MTU_ECO_VT_STEP = check with MTU_ECO_MODE = shift
+# or capture: a test-mode session on 5_eco_start.odb with the list's swaps,
+# which writes the list again. MTU_ECO_VT_STEP = apply: the list's swaps on
+# 5_eco_start.odb, written as 5_eco_placed.odb.
+#
+# No session that extracted writes a database: the extraction rewrites the
+# database's wires in its own order and drops the router's patches (a read,
+# extract and write of E6's final database took it from 461.1 to 418.6 MB,
+# and the first try of this round, which wrote its database after the
+# extraction, left 25 M2 shapes that sign-off's LVS check missed in the
+# GDS). The apply session therefore reads the start database afresh and
+# does not extract.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(MTU_ECO_VT_STEP)
@@ -26,11 +37,13 @@ if {$step eq "swap"} {
   load_design 5_eco_start.odb 5_eco_start.sdc
 } elseif {$step eq "check"} {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(RESULTS_DIR)/5_eco_placed.odb
+  read_db $::env(RESULTS_DIR)/5_eco_start.odb
   if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+} elseif {$step eq "apply"} {
+  read_db $::env(RESULTS_DIR)/5_eco_start.odb
 } else {
   error "MTU_ECO_VT_STEP: unknown step '$step'"
 }
@@ -90,6 +103,22 @@ proc write_swapped {file swapped} {
     puts $channel "$name\t$master"
   }
   close $channel
+}
+
+# The list's swaps, made on the database as read
+proc apply_swaps {swapped} {
+  set block [ord::get_db_block]
+  dict for {name master} $swapped {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      error "vt swap: $name is not a $master in the start database"
+    }
+    set twin [vt_twin $inst]
+    if {$twin eq ""} {
+      error "vt swap: $name ($master) has no super-low threshold twin"
+    }
+    $inst swapMaster $twin
+  }
 }
 
 # Swapped cells on the hold paths under the margin go back to their
@@ -162,18 +191,23 @@ if {$step eq "swap"} {
   puts "vt swap: [dict size $swapped] cells stay swapped after the functional hold check"
   write_swapped $swapped_file $swapped
   report_corner_timing $::env(REPORTS_DIR)/5_eco_vt_timing.rpt
-  orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
-} else {
+} elseif {$step eq "check"} {
   set mode $::env(MTU_ECO_MODE)
-  read_extracted 5_eco_${mode}
-  read_sdc constraints/mtu_top_$mode.sdc
-  puts "mode $mode clocks: [lmap clock [all_clocks] {get_name $clock}]"
   source [file join [file dirname [info script]] eco_place.tcl]
   set swapped [read_start_masters $swapped_file]
   set before [dict size $swapped]
+  apply_swaps $swapped
+  read_extracted 5_eco_${mode}
+  read_sdc constraints/mtu_top_$mode.sdc
+  puts "mode $mode clocks: [lmap clock [all_clocks] {get_name $clock}]"
   set swapped [revert_hold_swaps $swapped $hold_margin $mode]
   puts "vt swap: [dict size $swapped] of $before cells stay swapped after the $mode hold check"
   write_swapped $swapped_file $swapped
   report_corner_timing $::env(REPORTS_DIR)/5_eco_vt_${mode}_timing.rpt
+} else {
+  source [file join [file dirname [info script]] eco_place.tcl]
+  set swapped [read_start_masters $swapped_file]
+  apply_swaps $swapped
+  puts "vt swap: [dict size $swapped] cells swapped in the database"
   orfs_write_db $::env(RESULTS_DIR)/5_eco_placed.odb
 }

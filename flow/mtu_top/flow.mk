@@ -265,8 +265,9 @@ top-eco5: top-eco4
 # variant, $(2) the variant it starts from. Cells on the paths that miss
 # setup take their super-low threshold twin, whose footprint and pins are
 # the same, unless a hold path in func, shift or capture then falls under
-# its margin. The wires stay; the final report extracts again and the GDS
-# is written anew.
+# its margin. The sessions that extract write only the list of swaps; a
+# last one makes them on the start database, whose wires stay as routed.
+# The final report extracts again and the GDS is written anew.
 define top_vt_round
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asap7/mtu_top/$(2)/6_final.gds \
   $(TOP_FLOW)/eco_vt.tcl $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco_unbuffer.tcl $(TOP_FLOW)/eco_place.tcl
@@ -278,6 +279,8 @@ $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb: $(TOP_WORK)/results/asa
 	  RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt run
 	$(foreach mode,shift capture,$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_VT_STEP=check \
 	  MTU_ECO_MODE=$(mode) RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt_$(mode) run &&) true
+	$$(TOP_STAGE_MAKE) FLOW_VARIANT=$(1) NUM_CORES=$$(TOP_ECO_CORES) MTU_ECO_VT_STEP=apply \
+	  RUN_SCRIPT=$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=5_eco_vt_apply run
 	test -s $$@
 
 $(TOP_WORK)/results/asap7/mtu_top/$(1)/6_1_fill.odb: $(TOP_WORK)/results/asap7/mtu_top/$(1)/5_eco_placed.odb
