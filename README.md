@@ -70,19 +70,22 @@ pins are the same, and a swap comes back where a hold path in `func`,
 `shift` or `capture` then falls under 10 ps (9 came back, 632 stay). In
 sign-off's timing E7 meets setup (+26.2 ps, `func` at SS; the
 `wr_ready[0]` paths +73.7 ps, against E6's -125.8 ps) and hold (+0.3 ps,
-`capture` at FF) in every mode and corner, and passes the electrical and
-equiv checks; the slack check's only failure is the request to remove the
-pending row that its misses had. Flat timing across the tiles and the top
+`capture` at FF) in every mode and corner: sign-off's slack check passes
+(63 of 63), as do its electrical and equiv checks. Flat timing across the tiles and the top
 passes in every mode at both corners. E7 is the top that `make signoff`
 hands off and judges. Its wires are E6's, with 4,683 router violations
-left.
+left. A first try of E7 wrote its database from a session that had
+extracted parasitics, which rewrites the wires and dropped the router's
+patches (sign-off's LVS then missed 25 shapes in the GDS); the flow now
+makes the swaps on the start database in a session of its own, and E7's
+figures are the rebuild's.
 The earlier round E1, which routed only the changed nets, did not finish,
 nor did E5's first route, which kept the wires of the untouched nets.
 The figures below come from the runs named (C2 and R1 used the flow of
 commit 2f38413, R2 and E1 the flow of the commits that add their records,
 E2 the flow of commit 8e30983 on R2's database, E3 that of commit f299c09
 on E2's, E4 that of commit 50ba98e on E3's, E5 that of commit 373eeb4
-on E4's, E6 that of commit 09b55b8 on E5's, E7 that of commit 13522fa
+on E4's, E6 that of commit 09b55b8 on E5's, E7 that of commit 2032668
 on E6's); `runs/` holds their records. The top's synthesis has kept the
 RTL's register names of the page tracker's arrays since commit e07b8a3,
 after R2 was synthesized, so a rebuild of the top from this checkout
@@ -150,21 +153,19 @@ on E5's top, the electrical check, equiv and rtl (each run alone, on the
 same terms as on E2), and the project's cell, clock, chain, scan flush and
 reset checks; on E7's top, the one handed off, `signoff`'s slack check
 (setup and hold met in every mode and corner, `--only
-slack,electrical,equiv`, whose only failure is the request to remove the
-pending row of the misses it no longer finds; the row is removed), its
-electrical check and equiv, and the project's flat timing (every mode,
+slack,electrical,equiv`), its electrical check and equiv, rtl (run on E7's first try, whose netlist is
+byte for byte the same), and the project's flat timing (every mode,
 both corners), cell, clock spread, chain, scan flush, reset and shift IR
 checks.
 
 Open, each with its row in `signoff/pending`:
 sign-off's clock check on E2 to E7, which has not finished on any of them
-(on E7 it ran beside the other checks and had not finished when this was
-written); `signoff`'s rtl check, which has not been run on E7 (E7 differs
-from E6 in cell flavours only, and equiv passes on it); the top's detailed
-routing, which stops after two passes and leaves
+(on E7's first try it was stopped unfinished after its timing sessions);
+the top's detailed routing, which stops after two passes and leaves
 4,455 router violations in E2, 4,528 in E3, 4,482 in E4, 4,550 in E5 and
 4,683 in E6 and E7, whose wires are E6's (R2: 3,429 in sign-off's check,
-133 shorts in LVS, 167 markers of the DRC deck; routing, drc and lvs have
+133 shorts in LVS, 167 markers of the DRC deck; E6 and E7: 149 shorts in
+sign-off's LVS check, its other six items passing; routing and drc have
 not been run on E2 to E7); the top's cell count against the locked plan;
 surviving mutants that no specified behaviour can catch.
 Found and not yet mended: each ECO round added one more buffer on the
