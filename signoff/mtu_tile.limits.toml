@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.0]
 [[goal]]
 figure = "bench_sustained_rate"
 min = 3.0
+
+# Outline at RTL freeze: 2.5:1 at 52% starting utilization (die 203.90 x 83.16 um)
+[[goal]]
+figure = "die_area_um2"
+min = 16800
+max = 17100
