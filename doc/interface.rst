@@ -191,6 +191,12 @@ writes nothing. The order of beats between the two tiles of a channel is
 free (they write to disjoint ranges). While ``wr_ready`` is low the beat is
 held, and the tiles behind it stall; no record is dropped.
 
+A channel writes up to one beat per cycle, and keeps that rate while
+``wr_ready`` is high and its tiles deliver. A write beat is presented on
+``wr_valid`` two ``core_clk`` cycles after the output transfer of the
+tile's second beat of the pair, unless earlier beats of the channel hold it
+back. Up to two completed beats wait behind the one on the port.
+
 AHB-Lite slave
 --------------
 

@@ -210,7 +210,8 @@ Top
    * - ``mtu_drain``
      - 4
      - pairs the channel's tile beats into write beats, round-robin over
-       its two tiles, address counters, tile completion
+       its two tiles, two-slot beat queue, write register, address
+       counters, tile completion
    * - ``mtu_clock_mux``
      - 5
      - clock select of groups 0 to 3 and of the fabric domain
@@ -290,10 +291,8 @@ registered ``leaf_valid``, ``leaf_sel`` and ``leaf_eor``.
 Drain
 ~~~~~
 
-The drain of a channel has a write register and one spare register
-behind it, so that the tiles' ready never depends on ``wr_ready``. It
-takes beats from its two tiles, round-robin among
-those with a beat ready, and collects each tile's beats in a pair
+The drain of a channel takes beats from its two tiles, round-robin among
+those with a beat ready, and collects each tile's beats in a half
 register. Two consecutive beats of one tile form a write beat of eight
 records; an end beat closes the write beat early, with the mask of the
 records that it holds. An end beat with no records and no waiting first
@@ -302,15 +301,54 @@ drain and every write beat it caused has been accepted. The write address
 of tile ``t`` starts at ``dst_base + 64 x run_length x t`` and advances by
 64 per beat.
 
+A completed write beat is granted into a queue of two slots, and the write
+register, which drives the write channel, loads only from the slot at the
+head of the queue. The drain grants a beat only while a slot is free, so
+the tiles' ready never depends on ``wr_ready``. With both tiles streaming
+and ``wr_ready`` high, the write register holds the beat on the port, one
+beat waits in the queue, and one beat is written per cycle. A beat reaches
+``wr_valid`` two cycles after its grant if no earlier beat waits and the
+port does not stall. For example, a tile whose second beat of a pair is
+taken in cycle 10 has the write beat on the port in cycle 12, one cycle
+later than with the grant loading the write register directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - contents
+     - loaded
+   * - half register, one per tile
+     - 256 data bits, record count, lone end beat
+     - by a tile's first beat of a pair, or by an end beat that opens a
+       write beat
+   * - queue slot, two
+     - 512 data bits, mask, address, tile, valid
+     - by a grant, in the slot that the write pointer names
+   * - write register
+     - ``wr_data``, ``wr_mask``, ``wr_addr``, ``wr_valid``, tile
+     - from the slot that the read pointer names, while ``wr_valid`` is low
+       or ``wr_ready`` is high
+
+``wr_ready`` arrives late in the cycle, because 560 ps of the period are
+spent outside the top, so it acts on nothing wide but the write register.
+There it is the select of a hold or load multiplexer in front of each
+flop, and the load input comes from a slot register through the
+registered read pointer. The queue's two valid bits and its read pointer
+are the only other flops that it reaches. Compared with a write register
+and a single spare register behind it, the queue adds one 512-bit register
+per channel. With the slots' mask, address, tile and valid bits and the
+pointers, that is 558 flops per channel and 2,232 over the top, about
+814 um2 as ``SDFHx1`` scan flops.
+
 The staging buffers, the fill's input and wait registers, the tag queue,
 the tracker's per-leaf state and the drain registers are clock-gated by
 their load enables through ``mtu_clock_gate``, which saves about 16,000
-enable multiplexers over the top. The drain's two data registers are the
-exception in part. ``wr_ready`` arrives from its port late in the cycle,
-while a clock gate's clock arrives early, so no gate enable depends on it.
-The spare data register's gate opens on every grant while the write
-register is full, and the write data register's gate on any beat to load,
-with ``wr_ready`` holding the write data by a multiplexer in a stall.
+enable multiplexers over the top. The write data register is the exception
+in part. A clock gate's clock arrives early, so no gate enable depends on
+``wr_ready``. The write data register's gate opens whenever the queue holds
+a beat, and ``wr_ready`` holds the data by the multiplexer in a stall. A
+slot's gate opens on a grant to that slot.
 
 Job control
 ~~~~~~~~~~~
@@ -540,3 +578,19 @@ Changes after the freeze:
      - run C1: ``wr_ready[0]`` to the write gate's enable misses setup by
        235.6 ps at the slow corner, since the gate's clock arrives 330 ps
        ahead of the port reference
+   * - ``mtu_drain``
+     - granted beats enter a two-slot queue and the write register loads
+       only from its head, so ``wr_ready`` reaches only the write register's
+       hold select and the queue's valid bits and read pointer. A beat
+       takes one cycle more from grant to ``wr_valid``, and the queue adds
+       2,232 flops
+     - runs E2 to E6: every setup miss of the functional mode at the slow
+       corner starts at ``wr_ready``, which reached about 600 drain flops
+       merged into the grant's AND-OR (run E7 meets by only 26.2 ps on
+       ``wr_ready[1]`` to ``wr_data[470]``)
+   * - ``mtu_ahb_regs``
+     - descriptor entry 0 selects between entry 1 and the staging
+       registers by the registered queue count instead of the push
+     - run E7: the worst ``fabric_clk`` setup path runs from
+       ``ahb_hwdata[0]`` through the SUBMIT decode into the select of all
+       112 bits of entry 0 (met by 388.0 ps)

@@ -210,8 +210,11 @@ module mtu_ahb_regs (
     .gated_clk   (entry1_clk)
   );
 
+  // Entry 0 takes entry 1 only when both are queued, and the staging
+  // registers otherwise. The select is registered, so ahb_hwdata[0] reaches
+  // the entries only through their gates' enables.
   always_ff @(posedge entry0_clk) begin
-    entry0 <= push ? staging : entry1;
+    entry0 <= queue_full ? entry1 : staging;
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -354,5 +357,13 @@ module mtu_ahb_regs (
   end
 
   assign ahb_hresp = 1'b0;
+
+  // Entry 0 takes the staging registers without a push only as its last
+  // descriptor leaves
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(entry0_load && !queue_full && !push && queued != 2'd1));
+    end
+  end
 
 endmodule

@@ -3,9 +3,10 @@
 //
 // Each tile's first beat of a pair waits in the tile's half register, and the
 // second completes the write beat on arrival. One tile per cycle may complete
-// a beat, alternating when both want to, and only while the write register
-// or the spare register behind it is certain to be free. The tiles' ready
-// therefore never depends on wr_ready, which only enables the two registers.
+// a beat, alternating when both want to, and only while the two-slot beat
+// queue has a free slot. The write register loads only from the queue's head,
+// so wr_ready acts on nothing wide but the write register's hold select, and
+// the tiles' ready never depends on it.
 
 module mtu_drain #(
   parameter int CHANNEL = 0
@@ -65,11 +66,11 @@ module mtu_drain #(
   end
 
   // Grant of one completed beat per cycle
-  logic spare_valid;
-  logic room;
-  logic turn;
+  logic [1:0] queue_valid;
+  logic       room;
+  logic       turn;
 
-  assign room = ~spare_valid | ~wr_valid;
+  assign room = ~&queue_valid;
   assign grant[0] = room & want[0] & (~want[1] | ~turn);
   assign grant[1] = room & want[1] & (~want[0] | turn);
 
@@ -225,92 +226,109 @@ module mtu_drain #(
 
   assign idle = &complete;
 
-  // Placement of the granted beat
-  // The selects are one-hot (a spare beat and a grant never meet), so each
-  // data bit is a single AND-OR.
+  // Granted beat
+  // The selects are one-hot, so each data bit is a single AND-OR.
   logic         granted;
-  logic         source;
   logic [511:0] new_data;
   logic [7:0]   new_mask;
   logic [33:0]  new_address;
-  logic         take_write;
-  logic         write_load;
-  logic         spare_load;
 
   assign granted = |grant;
-  assign source = grant[1];
   assign new_data = ({512{grant[0]}} & write_beat[0]) | ({512{grant[1]}} & write_beat[1]);
   assign new_mask = ({8{grant[0]}} & write_mask[0]) | ({8{grant[1]}} & write_mask[1]);
   assign new_address = ({34{grant[0]}} & write_address[0]) | ({34{grant[1]}} & write_address[1]);
+
+  // Beat queue
+  // A grant writes the slot at push_slot, which room keeps free, and the
+  // write register reads the slot at pop_slot. Only the valid bits and
+  // pop_slot see wr_ready.
+  logic push_slot;
+  logic pop_slot;
+  logic queue_filled;
+  logic take_write;
+  logic pop;
+  logic [1:0] queue_tile;
+
+  assign queue_filled = |queue_valid;
   assign take_write = ~wr_valid | wr_ready;
-  assign write_load = take_write & (spare_valid | granted);
-  assign spare_load = granted & wr_valid & ~wr_ready;
+  assign pop = take_write & queue_filled;
 
-  // Spare register
-  logic [511:0] spare_data;
-  logic [7:0]   spare_mask;
-  logic [33:0]  spare_address;
-  logic         spare_tile;
-  logic         spare_clk;
+  for (genvar k = 0; k < 2; k++) begin : slot
+    logic         push;
+    logic [511:0] data;
+    logic [7:0]   mask;
+    logic [33:0]  address;
+    logic         data_clk;
 
-  // The data's clock gate opens for every grant while the write register is
-  // full, whatever wr_ready is, because wr_ready arrives late and a gate's
-  // clock is early. A beat written with wr_ready high is never read, since
-  // spare_valid stays low.
-  mtu_clock_gate spare_gate (
-    .clk         (clk),
-    .enable      (granted & wr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
+    assign push = granted & (push_slot == 1'(k));
 
-  always_ff @(posedge spare_clk) begin
-    spare_data <= new_data;
-  end
+    mtu_clock_gate data_gate (
+      .clk         (clk),
+      .enable      (push),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (spare_load) begin
-      spare_mask <= new_mask;
-      spare_address <= new_address;
-      spare_tile <= source;
+    always_ff @(posedge data_clk) begin
+      data <= new_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        mask <= new_mask;
+        address <= new_address;
+        queue_tile[k] <= grant[1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_valid[k] <= 1'b0;
+      end else if (push) begin
+        queue_valid[k] <= 1'b1;
+      end else if (pop & (pop_slot == 1'(k))) begin
+        queue_valid[k] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      spare_valid <= 1'b0;
-    end else if (spare_load) begin
-      spare_valid <= 1'b1;
-    end else if (wr_ready) begin
-      spare_valid <= 1'b0;
+      push_slot <= 1'b0;
+      pop_slot <= 1'b0;
+    end else begin
+      push_slot <= push_slot ^ granted;
+      pop_slot <= pop_slot ^ pop;
     end
   end
 
   // Write register
+  // The data's gate opens while the queue holds a beat, and take_write
+  // selects between holding and loading the head. The gate's enable and
+  // the head select are registered, because wr_ready arrives late and a
+  // gate's clock is early.
   logic [33:0] write_address_q;
   logic        write_tile;
   logic        write_clk;
 
-  // The write data's gate opens whenever a beat is there to load, and
-  // take_write holds the data in a stall, for the same reason.
   mtu_clock_gate write_gate (
     .clk         (clk),
-    .enable      (spare_valid | granted),
+    .enable      (queue_filled),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
     if (take_write) begin
-      wr_data <= ({512{spare_valid}} & spare_data) | new_data;
+      wr_data <= pop_slot ? slot[1].data : slot[0].data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_load) begin
-      wr_mask <= ({8{spare_valid}} & spare_mask) | new_mask;
-      write_address_q <= ({34{spare_valid}} & spare_address) | new_address;
-      write_tile <= (spare_valid & spare_tile) | source;
+    if (pop) begin
+      wr_mask <= pop_slot ? slot[1].mask : slot[0].mask;
+      write_address_q <= pop_slot ? slot[1].address : slot[0].address;
+      write_tile <= queue_tile[pop_slot];
     end
   end
 
@@ -318,21 +336,26 @@ module mtu_drain #(
     if (!rst_n) begin
       wr_valid <= 1'b0;
     end else if (take_write) begin
-      wr_valid <= spare_valid | granted;
+      wr_valid <= queue_filled;
     end
   end
 
   assign wr_addr = {write_address_q, 6'd0};
 
-  // Beats of each tile still in the write or spare register
+  // Beats of each tile still in the write register or the queue
   for (genvar i = 0; i < 2; i++) begin : pending
-    assign held[i] = (wr_valid & (write_tile == 1'(i))) | (spare_valid & (spare_tile == 1'(i)));
+    assign held[i] = (wr_valid & (write_tile == 1'(i)))
+                   | (queue_valid[0] & (queue_tile[0] == 1'(i)))
+                   | (queue_valid[1] & (queue_tile[1] == 1'(i)));
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(spare_valid && !wr_valid));
       assert (!(grant[0] && grant[1]));
+      assert (!(granted && queue_valid[push_slot]));
+      assert (!(&queue_valid && !wr_valid));
+      assert (queue_valid[pop_slot] == queue_filled);
+      assert ((push_slot != pop_slot) == (queue_valid[0] ^ queue_valid[1]));
     end
   end
 
