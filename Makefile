@@ -65,16 +65,13 @@ signoff-tile: tile-views
 
 # The top's clock tree and routing read the views of the tile's clock tree
 # stage, as in run R2, so that the top starts before the tile is routed;
-# the final stage, the ECO round and sign-off read the tile's final views
-# and GDS. The top handed off is the threshold-voltage round (eco6, run
-# E7) on the fifth ECO round, whose setup and hold sign-off meets in every
-# mode and corner; the rounds before it are in runs/top_route.rst.
-TOP_FINAL_VARIANT := eco6
+# the final stage and sign-off read the tile's final views and GDS.
+TOP_FINAL_VARIANT := base
 TOP_FINAL := build/mtu_top/results/asap7/mtu_top/$(TOP_FINAL_VARIANT)
 signoff-top: tile-views
 	$(MAKE) tile-views-cts
 	$(MAKE) top-route MTU_TILE_VIEWS=$(TILE_VIEWS_CTS)
-	$(MAKE) top-$(TOP_FINAL_VARIANT) MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
 	$(SIGNOFF) run signoff/mtu_top.toml -j $(SIGNOFF_CORES) -D tile_views=$(TILE_VIEWS) \
 	  -D variant=$(TOP_FINAL_VARIANT)
 
@@ -100,7 +97,7 @@ checks-tile: tile-views
 	  --tile-spef $(TILE_RESULTS)/6_final.spef --out $(CHECKS_OUT)/ir_shift_tile
 
 checks-top: tile-views
-	$(MAKE) top-$(TOP_FINAL_VARIANT) MTU_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
 	mkdir -p $(CHECKS_OUT)
 	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt --top $(TOP_FINAL)/scan_chains.txt
 	openroad -python -exit scripts/check_cells.py --odb $(TOP_FINAL)/6_final.odb --level mtu_top

@@ -2,10 +2,10 @@
 # The supply bumps are generated from the floorplan (make top-bumps).
 include = ["signoff/mtu_top.limits.toml", "signoff/mtu_top.power.toml"]
 design = "designs/mtu_top.json"
-patience = 4
+patience = 12
 
 # The routed database and GDS come from the flow variant named by variant:
-# base, or eco after the ECO on the routed top (make top-eco).
+# base, unless a run names another flow variant.
 [files]
 synth = "build/mtu_top/results/asap7/mtu_top/base/1_2_yosys.v"
 odb = "build/mtu_top/results/asap7/mtu_top/$variant/6_final.odb"

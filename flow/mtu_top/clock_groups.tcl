@@ -144,6 +144,8 @@ proc report_group_clocks {{file ""}} {
   set port_cells [port_register_pins]
   set lines {}
   set port_means [dict create]
+  set port_lows [dict create]
+  set port_highs [dict create]
   foreach group {0 1 2 3 fabric} {
     lassign [group_tree $group] sinks macros nets
     set port_sinks {}
@@ -163,11 +165,14 @@ proc report_group_clocks {{file ""}} {
       set line [format "group %-6s %-4s registers %5d mean %6.1f min %6.1f max %6.1f" \
         $group $corner $count $mean $low $high]
       if {[dict exists $ports $corner]} {
-        lassign [dict get $ports $corner] port_mean - - port_count
+        lassign [dict get $ports $corner] port_mean port_low port_high port_count
         if {$group ne "fabric"} {
           dict lappend port_means $corner $port_mean
+          dict lappend port_lows $corner $port_low
+          dict lappend port_highs $corner $port_high
         }
-        append line [format " | port registers %4d mean %6.1f" $port_count $port_mean]
+        append line [format " | port registers %4d mean %6.1f (%.1f to %.1f)" $port_count $port_mean \
+          $port_low $port_high]
       }
       if {[dict exists $ram $corner]} {
         lassign [dict get $ram $corner] ram_mean ram_low ram_high
@@ -182,9 +187,14 @@ proc report_group_clocks {{file ""}} {
       lappend lines $line
     }
   }
+  # The farthest port register from the core groups' common mean, which
+  # sign-off's clock check holds to 62.5 ps
   dict for {corner means} $port_means {
-    lappend lines [format "groups %-4s port register means spread %.1f ps" $corner \
-      [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+    set common [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+    set farthest [expr {max([tcl::mathfunc::max {*}[dict get $port_highs $corner]] - $common,
+      $common - [tcl::mathfunc::min {*}[dict get $port_lows $corner]])}]
+    lappend lines [format "groups %-4s port register means spread %.1f ps, farthest register %.1f ps from their mean" \
+      $corner [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] $farthest]
   }
   foreach line $lines {
     puts $line

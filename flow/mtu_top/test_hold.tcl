@@ -1,0 +1,54 @@
+# mtu_top hold in a test mode, in a session of its own
+#
+# In shift and capture the group muxes pass the scan clocks and the fabric
+# domain runs on scan_clk0, so the clock arrivals differ from the
+# functional mode's, and the flow's constraints cannot show them. Each mode
+# is read here alone, as sign-off reads it, after the stage's functional
+# repair. That repair wrote the nets on paths within 25 ps of functional
+# setup, which this mode cannot see, and they stay free of its hold buffers.
+# On global-route parasitics the repair routes each net that it changes,
+# so that no net is timed without wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(MTU_TEST_STAGE)
+set mode $::env(MTU_TEST_MODE)
+set odb [dict get {cts 4_1_cts.odb grt 5_1_grt.odb} $stage]
+read_db $::env(RESULTS_DIR)/$odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] clock_groups.tcl]
+source [file join [file dirname [info script]] protect.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc constraints/mtu_top_$mode.sdc
+set_propagated_clock [all_clocks]
+puts "mode $mode clocks: [lmap clock [all_clocks] {get_name $clock}]"
+
+if {$stage eq "grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_start_timing.rpt
+
+set protected [read_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt]
+protect_nets $protected
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+release_nets $protected
+
+if {$stage eq "grt"} {
+  global_route -start_incremental
+  detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${mode}_hold.rpt
+  estimate_parasitics -global_routing
+} else {
+  detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
+  estimate_parasitics -placement
+}
+check_placement -verbose
+report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_timing.rpt
+orfs_write_db $::env(RESULTS_DIR)/$odb
