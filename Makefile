@@ -18,7 +18,7 @@ include flow/mtu_tile/flow.mk
 # two flows in one work area overwrite each other's files.
 ci:
 	$(MAKE) lock model-test reset-xcheck
-	$(MAKE) -j 3 bench-tile bench-top tile-place
+	$(MAKE) -j 3 bench-tile bench-top tile-place SIGNOFF_CORES=5 TILE_PLACE_CORES=6
 	$(MAKE) -j 3 early-tile floorplan-check early-top
 
 lock:
@@ -58,6 +58,7 @@ signoff:
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-tile: tile-views
@@ -68,6 +69,9 @@ signoff-tile: tile-views
 # the final stage and sign-off read the tile's final views and GDS.
 TOP_FINAL_VARIANT := base
 TOP_FINAL := build/mtu_top/results/asap7/mtu_top/$(TOP_FINAL_VARIANT)
+
+include flow/views.mk
+
 signoff-top: tile-views
 	$(MAKE) tile-views-cts
 	$(MAKE) top-route MTU_TILE_VIEWS=$(TILE_VIEWS_CTS)

@@ -38,8 +38,12 @@ $(TILE_WORK)/floorplan/floorplan.tcl: $(TILE_RESULTS)/1_synth.odb $(TILE_FLOW)/f
 tile-floorplan: $(TILE_WORK)/floorplan/floorplan.tcl
 	$(TILE_MAKE) floorplan
 
+# Placement runs at TILE_PLACE_CORES threads: four in the sign-off build,
+# more in CI, which has the machine to itself.
+TILE_PLACE_CORES ?= 4
+
 tile-place: tile-floorplan
-	$(TILE_MAKE) place
+	$(TILE_MAKE) NUM_CORES=$(TILE_PLACE_CORES) place
 
 # Clock tree, routing and the final database with GDS. Routing runs at eight
 # threads, a fixed count, so that a rebuild repeats the same wires.
