@@ -153,9 +153,33 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 top-route: top-cts
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/pre_final_report.tcl \
+# ECO on the routed database (eco.tcl): the last violations, one mode a
+# session, and a detailed route of the changed nets alone (eco_route.tcl),
+# which writes the database that the final report reads.
+TOP_ECO_INPUTS := $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco_common.tcl \
+  $(TOP_FLOW)/spef_drop.py $(TOP_FLOW)/protect.tcl $(TOP_FLOW)/clock_groups.tcl \
+  $(TOP_ROOT)/constraints/mtu_top_shift.sdc $(TOP_ROOT)/constraints/mtu_top_capture.sdc
+TOP_ECO_DRT_END_ITER := 5
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_ECO_INPUTS)
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) RUN_SCRIPT=$(TOP_FLOW)/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract run
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_CTS_CORES) MTU_ECO_MODE=func RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_func run
+	$(foreach mode,shift capture,python3 $(TOP_FLOW)/spef_drop.py $(TOP_RESULTS)/5_4_eco.spef \
+	  $(TOP_RESULTS)/5_4_eco_changed_nets.txt $(TOP_RESULTS)/5_4_eco_kept.spef && \
+	  $(TOP_STAGE_MAKE) NUM_CORES=$(TOP_CTS_CORES) MTU_ECO_MODE=$(mode) RUN_SCRIPT=$(TOP_FLOW)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(mode) run &&) true
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/5_4_eco.odb $(TOP_FLOW)/eco_route.tcl
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) MTU_ECO_DRT_CORES=$(TOP_DRT_CORES) \
+	  MTU_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) RUN_SCRIPT=$(TOP_FLOW)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_route run
+	test -s $@
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/pre_final_report.tcl \
   $(TOP_FLOW)/post_final_report.tcl
-	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-finish
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-6_final.sdc do-6_report
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-gds
 
 top-final: top-route

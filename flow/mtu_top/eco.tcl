@@ -1,0 +1,77 @@
+# mtu_top ECO on the routed database: the last violations, one mode a session
+#
+# The functional session reads the routed database, and shift and capture
+# read what the session before them wrote. Every net is first estimated from
+# placement, and the routed parasitics are then read over it from the SPEF
+# that eco_extract.tcl wrote, less the nets that an earlier session changed
+# (spef_drop.py). A net that a repair changes is estimated again, so no net
+# is timed as if it had no wires. Changed cells are legalized with the rest
+# locked, their nets lose their wires and get a global route, and the ECO's
+# route (eco_route.tcl) routes only those nets.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set mode $::env(MTU_ECO_MODE)
+if {$mode eq "func"} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+} else {
+  read_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] clock_groups.tcl]
+source [file join [file dirname [info script]] protect.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+if {$mode eq "func"} {
+  rename_instance_nets
+}
+
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  read_sdc $::env(MTU_FLOW_SDC)
+} else {
+  read_sdc constraints/mtu_top_$mode.sdc
+}
+set_propagated_clock [all_clocks]
+
+# Parasitics
+set spef [expr {$mode eq "func" ? "5_4_eco.spef" : "5_4_eco_kept.spef"}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+}
+report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_start_timing.rpt
+
+set changed_file $::env(RESULTS_DIR)/5_4_eco_changed_nets.txt
+if {$mode eq "func"} {
+  write_start_masters $::env(RESULTS_DIR)/5_4_eco_start_masters.txt
+  close [open $changed_file w]
+}
+set masters [read_start_masters $::env(RESULTS_DIR)/5_4_eco_start_masters.txt]
+
+remove_fillers
+global_route -start_incremental
+
+# Repair
+# Functional setup goes first, then hold at both corners. The test modes
+# repair hold alone and keep off the nets within 25 ps of functional setup
+# that the functional session wrote.
+if {$mode eq "func"} {
+  repair_design_helper
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+  write_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt [setup_path_nets 25 20000]
+} else {
+  set protected [read_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt]
+  protect_nets $protected
+  repair_timing -hold -hold_margin 5 -verbose
+  release_nets $protected
+}
+report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
+
+destroy_changed_wires [place_changed_cells $masters] $changed_file
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -1,0 +1,26 @@
+# mtu_top ECO: detailed route of the nets that the ECO sessions changed
+#
+# Every other net keeps its wires and patches, since no session that wrote
+# this database extracted parasitics. The router routes the nets without
+# wires along their guides.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "nets to route in detail: $unrouted"
+
+set_thread_count $::env(MTU_ECO_DRT_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter $::env(MTU_ECO_DRT_END_ITER) -verbose 1 -drc_report_iter_step 5
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
