@@ -214,6 +214,17 @@ record beside this table.
      - 4,683 router violations (E6's wires)
      - 24,175.7 (9.37% hold buffers)
 
+   * - R3
+     - mtu_top
+     - 062fb14
+     - the flow of R2 from a new synthesis (register names of the page tracker kept), to a final database and GDS; detailed route stopped, as set, after two passes; its route analysed in ``top_route.rst``
+     - -31.8 (flow extraction, final report)
+     - -1,570.1
+     - -77.8 (slow), -79.2 (fast); -36.4 after the tree, -88.7 / -105.0 at global route, with the groups' port-register means 73.9 ps apart
+     - 0
+     - 4,246 router violations after the second pass (42,020 after the first), 47.8 GB peak
+     - hold buffers 1,623.6 (22,272 cells)
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1, E2, E3, E4, E5, E6 and E7).
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4 and R5).

@@ -5,12 +5,6 @@
 source [file join [file dirname [info script]] clock_groups.tcl]
 source [file join [file dirname [info script]] protect.tcl]
 
-# scan_clk0 port buffer
-# The flow's port buffering skips clock inputs, and scan_clk0 reaches two
-# clock muxes straight from its pin.
-insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets scan_clk0] \
-  -buffer_name scan_clk0_port_buffer -net_name scan_clk0_buffered
-
 # Constraints against the built tree
 # The flow's own constraints time the shift paths as well: see the SDC.
 set ::clock_tree_built 1

@@ -6,8 +6,8 @@
 # that eco_extract.tcl wrote, less the nets that an earlier session changed
 # (spef_drop.py). A net that a repair changes is estimated again, so no net
 # is timed as if it had no wires. Changed cells are legalized with the rest
-# locked, their nets lose their wires and get a global route, and the ECO's
-# route (eco_route.tcl) routes only those nets.
+# locked and their nets lose their wires, which the ECO's route
+# (eco_route.tcl) puts back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -53,7 +53,6 @@ if {$mode eq "func"} {
 set masters [read_start_masters $::env(RESULTS_DIR)/5_4_eco_start_masters.txt]
 
 remove_fillers
-global_route -start_incremental
 
 # Repair
 # Functional setup goes first, then hold at both corners. The test modes
@@ -73,5 +72,4 @@ if {$mode eq "func"} {
 report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
 
 destroy_changed_wires [place_changed_cells $masters] $changed_file
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -2,7 +2,10 @@
 #
 # Every other net keeps its wires and patches, since no session that wrote
 # this database extracted parasitics. The router routes the nets without
-# wires along their guides.
+# wires along new guides. An incremental global route of those nets alone
+# had not finished after 45 minutes on a trial with 11,677 of them (R3's
+# route), so the global route runs over every net and stops after five
+# rounds of congestion repair, where the kept wires crowd it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_route.sdc
@@ -13,6 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "nets to route in detail: $unrouted"
+
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_iterations 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_thread_count $::env(MTU_ECO_DRT_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_route_drc.rpt \

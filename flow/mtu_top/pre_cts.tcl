@@ -35,3 +35,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "macro clock pins taken off the tree: [llength $::mtu_macro_clock_pins]"
+
+# scan_clk0 port buffer
+# The flow's port buffering skips clock inputs, and scan_clk0 reaches two
+# clock muxes straight from its pin. It goes in ahead of the tree, because
+# insert_buffer stops with EST-0104 once the hook after the tree has
+# estimated parasitics (run R4's first try). No functional clock takes it.
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets scan_clk0] \
+  -buffer_name scan_clk0_port_buffer -net_name scan_clk0_buffered
