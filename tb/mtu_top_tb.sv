@@ -10,6 +10,10 @@ module mtu_top_tb;
   localparam int LATENCY = 48;
   localparam int DRAIN_WINDOW = 512;
   localparam int MAX_OUTSTANDING = 64;
+
+  // After a long hold a channel has its port beat, two queued beats and, in each tile's half register
+  // and output stage, five tile beats that make two more write beats, so seven leave back to back.
+  localparam int RELEASE_BEATS = 7;
   localparam longint unsigned ADDRESS_MASK = 64'hFF_FFFF_FFFF;
 
   localparam logic [7:0] REG_SRC_LO = 8'h00;
@@ -226,6 +230,8 @@ module mtu_top_tb;
     longint          start_cycle;
     longint          complete_cycle;
     longint          complete_fabric_cycle;
+    longint          last_return_cycle;
+    longint          first_write_cycle;
 
     function new();
       for (int t = 0; t < TILES; t++)
@@ -233,6 +239,8 @@ module mtu_top_tb;
     endfunction
 
     function void restart();
+      last_return_cycle = 0;
+      first_write_cycle = 0;
       for (int r = 0; r < MAX_RUNS; r++) begin
         next_beat[r] = 0;
         page[r] = 1'b0;
@@ -359,6 +367,13 @@ module mtu_top_tb;
   int     wr_stall_percent = 0;
   int     wr_hold_permille = 0;
   int     wr_hold_left[CHANNELS];
+  int     wr_period = 0;
+  int     wr_high = 0;
+  bit     wr_hold_all = 1'b0;
+  int     release_left[CHANNELS];
+  int     wr_beats[CHANNELS];
+  longint wr_first_cycle[CHANNELS];
+  longint wr_last_cycle[CHANNELS];
   bit     variable_latency = 1'b0;
   bit     ret_ready_strict = 1'b1;
   int     slot_phase = -1;
@@ -508,6 +523,8 @@ module mtu_top_tb;
       if (mask[j])
         check_record(job, tile, data[64*j +: 64]);
     job.tiles[tile].beats++;
+    if (job.first_write_cycle == 0)
+      job.first_write_cycle = cycle;
     if (job.tiles[tile].finished())
       job.tiles[tile].last_cycle = cycle;
 
@@ -630,6 +647,8 @@ module mtu_top_tb;
       end
       if (show && rd_ret_ready[c] === 1'b1) begin
         read_entry_t head = return_q[c].pop_front();
+        if (current != null)
+          current.last_return_cycle = core_cycle + 1;
         if (last_return_sram[c] == int'(head.tag[6:4]) && last_return_cycle[c] == core_cycle)
           bunched_returns++;
         last_return_sram[c] = int'(head.tag[6:4]);
@@ -650,14 +669,29 @@ module mtu_top_tb;
           error($sformatf("channel %0d: write beat changed while waiting (address %010x to %010x)", c,
                           wr_addr_prev[c], waddress));
       end
+      if (release_left[c] > 0) begin
+        if (checks && !wvalid)
+          error($sformatf("channel %0d: no write beat in cycle %0d after the release of a long hold", c,
+                          RELEASE_BEATS - release_left[c]));
+        release_left[c]--;
+      end
       if (wr_hold_left[c] > 0)
         wr_hold_left[c]--;
       else if (wr_hold_permille > 0 && rand_below(1000) < wr_hold_permille)
         wr_hold_left[c] = 100 + rand_below(200);
-      wr_ready[c] = checks && wr_hold_left[c] == 0 && !(wr_stall_percent > 0 && rand_below(100) < wr_stall_percent);
+      if (wr_period > 0)
+        wr_ready[c] = checks && !wr_hold_all && int'((core_cycle + longint'(c)) % longint'(wr_period)) < wr_high;
+      else
+        wr_ready[c] = checks && !wr_hold_all && wr_hold_left[c] == 0 &&
+                      !(wr_stall_percent > 0 && rand_below(100) < wr_stall_percent);
       wr_taken_prev[c] = checks && wvalid && wr_ready[c];
-      if (wr_taken_prev[c])
+      if (wr_taken_prev[c]) begin
         on_write(c, waddress, wmask, wdata, core_cycle + 1);
+        if (wr_beats[c] == 0)
+          wr_first_cycle[c] = core_cycle + 1;
+        wr_last_cycle[c] = core_cycle + 1;
+        wr_beats[c]++;
+      end
       wr_valid_prev[c] = checks && wvalid;
       wr_addr_prev[c] = waddress;
       wr_mask_prev[c] = wmask;
@@ -975,6 +1009,10 @@ module mtu_top_tb;
     for (int t = 0; t < TILES; t++)
       $display("  tile %0d: %0d records in %0d cycles, %0.3f records per cycle", t, job.tile_records(t),
                job.tiles[t].last_cycle - job.start_cycle, tile_rate(job, t));
+    for (int c = 0; c < CHANNELS; c++)
+      $display("  channel %0d: %0d write beats in %0d cycles from the first, %0.3f beats per cycle", c, wr_beats[c],
+               wr_last_cycle[c] - wr_first_cycle[c] + 1,
+               real'(wr_beats[c]) / real'(wr_last_cycle[c] - wr_first_cycle[c] + 1));
   endfunction
 
   // tests
@@ -998,6 +1036,10 @@ module mtu_top_tb;
     run_one(job, 40000);
     print_rates(job);
     $display("FIGURE sustained_rate %0.3f", lowest_rate(job));
+
+    // Counted from the job's first request to the tile's last write, which is stricter than the tile's own rate
+    if (lowest_rate(job) < 3.0)
+      error($sformatf("sustained rate %0.3f records per cycle, 3.0 required", lowest_rate(job)));
     if (ret_ready_low_cycles != 0)
       error($sformatf("rd_ret_ready fell in %0d cycles", ret_ready_low_cycles));
   endtask
@@ -1020,6 +1062,9 @@ module mtu_top_tb;
     submit(list[1]);
     for (int i = 0; i < list.size(); i++) begin
       wait_job(list[i], 30000);
+      if (i == 0)
+        $display("%s: its one write beat accepted %0d cycles after its one read return", list[i].name,
+                 list[i].first_write_cycle - list[i].last_return_cycle);
       check_done_irq(list[i], from, list[i].name);
       done_expected++;
       do
@@ -1341,6 +1386,51 @@ module mtu_top_tb;
     list.push_back(new_job("stall_long_duplicates", 32, 64, KEYS_DUPLICATES));
     foreach (list[i])
       run_one(list[i], 40000);
+
+    // wr_ready in fixed patterns, with the read side at full speed so that beats pile up behind the port
+    wr_hold_permille = 0;
+    wr_stall_percent = 0;
+    req_stall_percent = 0;
+    variable_latency = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      int periods[3] = '{2, 3, 3};
+      int highs[3] = '{1, 2, 1};
+      wr_period = periods[k];
+      wr_high = highs[k];
+      run_one(new_job($sformatf("stall_pattern_%0d_of_%0d", wr_high, wr_period), 40, 60 - 7 * k, KEYS_RANDOM), 40000);
+    end
+
+    // One beat per 32 cycles, so that the last beats of a channel's two tiles wait in the drain together and
+    // DONE raised before the very last one is accepted shows on the interrupt. That needs the two tiles to
+    // end in turn, and the tile that starts first can be up to three beats ahead, so tile 7 takes 5 to 8 runs.
+    wr_period = 32;
+    wr_high = 1;
+    for (int runs = 61; runs <= 64; runs++)
+      run_one(new_job($sformatf("stall_trickle_%0d", runs), 8, runs, KEYS_RANDOM), 40000);
+    wr_period = 0;
+    release_check();
+  endtask
+
+  // Every port held from the job's start until the tiles are full, then released for good
+  task automatic release_check();
+    job_entry job = new_job("stall_release", 64, 64, KEYS_RANDOM);
+    wr_hold_all = 1'b1;
+    fork
+      run_one(job, 40000);
+      begin
+        while (current != job)
+          core_cycles(1);
+        core_cycles(400);
+        if (job.first_write_cycle != 0)
+          error("a write beat was accepted during the hold");
+        for (int c = 0; c < CHANNELS; c++) begin
+          wr_beats[c] = 0;
+          release_left[c] = RELEASE_BEATS;
+        end
+        wr_hold_all = 1'b0;
+      end
+    join
+    print_rates(job);
   endtask
 
   task automatic test_tag_error();
@@ -1806,6 +1896,10 @@ module mtu_top_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       swap_at[c] = -1;
       wr_hold_left[c] = 0;
+      release_left[c] = 0;
+      wr_beats[c] = 0;
+      wr_first_cycle[c] = 0;
+      wr_last_cycle[c] = 0;
       return_shown[c] = 1'b0;
       outstanding[c] = '0;
       outstanding_count[c] = 0;
