@@ -15,8 +15,14 @@ TOP_TILE_PLACED := $(TOP_TILE_WORK)/results/asap7/mtu_tile/base/3_place.odb
 # The platform sets DONT_USE_CELLS after the design's config, so ours goes on
 # the command line. DFFHQx4 has no scan twin, so synthesis must not map flops
 # to it. SDF* and ICG* stay usable, so that the resizer can size the scan
-# flops and clock gates.
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+# flops and clock gates. The platform's *xp* pattern would also bar the delay
+# cells HB1xp67 to HB4xp67, which the hold repair needs: with BUFx2 alone it
+# strung chains of three on each side of every rd_ret_data port buffer
+# (R3: 12,283 of 22,272 hold buffers), and at the tree R4 left hold at
+# -27.7 ps with 24,536 buffers where R5, with the delay cells, met it with
+# 11,937. The other xp cells stay barred by name.
+TOP_DONT_USE := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+  AOI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* OAI31xp67_ASAP7* DFFHQx4_ASAP7_75t_*
 
 TOP_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \

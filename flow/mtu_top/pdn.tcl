@@ -18,8 +18,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0 -extend_to_boundary
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
+
+# Each rail pair takes a V1 cut every 0.288 um rather than pdngen's densest
+# array: the router copies every grid shape into each of its workers, and
+# in a trial on the west strip this took 26% off a pass's memory growth
+# with the same violations. The M2 to M5 stacks land their M3 and M4 pads
+# on the routing grid, where R3's route left 1,293 violations at the
+# off-grid pads (a trial's first pass: M3 spacing 32 to 5).
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch {0.288 0.288}
+add_pdn_connect -grid top -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # pdngen's default V6 and V8 arrays break the deck's cut spacing, so both

@@ -35,3 +35,11 @@ puts "mtu_tile: $count tiles on the master from $lef"
 # The floorplan stage stored the platform's layers (clocks from M4), which
 # MIN_CLK_ROUTING_LAYER changes only for a new floorplan.
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Layer adjustments
+# M2 and M3 hold the pin access and the grid's stack pads, and they held 81%
+# of the violations that R3's detailed route left (1,547 and 1,883 of
+# 4,246) at the platform's adjustment of 0.25 on every layer. More of their
+# capacity is kept back here, so that the global route moves the rest up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
