@@ -98,7 +98,8 @@ proc arrival_spread {pin_names} {
 }
 
 # Registers that capture an input port or launch an output port, found
-# through port buffers only, since every top port is registered
+# through port buffers and hold delay cells only, since every top port is
+# registered
 proc port_register_pins {} {
   set block [ord::get_db_block]
   set names [dict create]
@@ -122,7 +123,7 @@ proc port_register_pins {} {
         set clock [$inst findITerm CLK]
         if {$clock ne "NULL"} {
           dict set names [pin_name $clock] 1
-        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           foreach other [$inst getITerms] {
             if {[$other isInputSignal] != $input && [$other isInputSignal] + [$other isOutputSignal]} {
               lappend pending [$other getNet]

@@ -148,8 +148,12 @@ top-cts: top-place
 # Global and detailed routing are separate targets, so that detailed
 # routing, which takes hours here, restarts from the saved global route.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/pre_global_route.tcl \
-  $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/group_balance.tcl $(TOP_FLOW)/config.mk
+  $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/grt_clocks.tcl $(TOP_FLOW)/group_balance.tcl \
+  $(TOP_FLOW)/config.mk $(TOP_TEST_HOLD_INPUTS)
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_CTS_CORES) RUN_SCRIPT=$(TOP_FLOW)/grt_clocks.tcl RUN_LOG_NAME_STEM=grt_clocks run
+	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_CTS_CORES) MTU_TEST_STAGE=grt MTU_TEST_MODE=func \
+	  RUN_SCRIPT=$(TOP_FLOW)/test_hold.tcl RUN_LOG_NAME_STEM=grt_repair_func run
 	$(call top_test_hold,grt)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -85,13 +85,22 @@ proc balance_cost {means group targets} {
   return $cost
 }
 
+# Parasitics again after each edit. The trunk's driver changes with each
+# buffer, and a net whose pins changed is timed without its wire until the
+# next estimate: in R5's first try a group looked 46 ps earlier after its
+# first buffer.
+proc balance_update {} {
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
 # Delay each early group behind its mux. The latest group at each corner
 # sets the target there. A buffer delays the slow corner more than the
 # fast one, and the late group is late at both by about the same, so a
 # group takes buffers as long as each one brings its larger distance from
 # the target at either corner down, and the last one that did not is taken
-# out again. The first buffer drives the group's trunk; further ones go
-# between the mux and it. A group that needs more than max_count buffers
+# out again. The first buffer drives the group's trunk and stays, since it
+# may speed the trunk up; further ones go between the mux and it. A group that needs more than max_count buffers
 # stops with an error, since the cause then lies elsewhere. Returns the
 # names of the buffers added.
 proc balance_group_clocks {drive_master delay_master max_count} {
@@ -122,16 +131,16 @@ proc balance_group_clocks {drive_master delay_master max_count} {
       set name "group_clock_delay_${group}_$count"
       buffer_after_driver $driver $master $name
       incr count
-      sta::worst_slack_cmd max
+      balance_update
       set trial [dict merge $means [group_port_means [dict create $group [dict get $port_sinks $group]]]]
       set trial_cost [balance_cost $trial $group $targets]
       puts [format "group %s buffer %d (%s): slow %.1f fast %.1f ps, distance %.1f ps" \
         $group $count [$master getName] [dict get $trial $group slow] [dict get $trial $group fast] \
         $trial_cost]
-      if {$trial_cost >= $cost} {
+      if {$count > 1 && $trial_cost >= $cost} {
         remove_buffer_after_driver $driver
         incr count -1
-        sta::worst_slack_cmd max
+        balance_update
         break
       }
       lappend added $name

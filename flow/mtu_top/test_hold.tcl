@@ -1,4 +1,9 @@
-# mtu_top hold in a test mode, in a session of its own
+# mtu_top repair in one mode, in a session of its own
+#
+# The functional session (func, at global route only) repairs slew, setup
+# and hold on the flow's constraints. Setup takes a 5 ps margin towards
+# sign-off's extraction and may swap cells to a lower threshold. It writes
+# the nets within 25 ps of functional setup for the test modes.
 #
 # In shift and capture the group muxes pass the scan clocks and the fabric
 # domain runs on scan_clk0, so the clock arrivals differ from the
@@ -24,7 +29,11 @@ source [file join [file dirname [info script]] protect.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-read_sdc constraints/mtu_top_$mode.sdc
+if {$mode eq "func"} {
+  read_sdc $::env(MTU_FLOW_SDC)
+} else {
+  read_sdc constraints/mtu_top_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 puts "mode $mode clocks: [lmap clock [all_clocks] {get_name $clock}]"
 
@@ -35,10 +44,18 @@ if {$stage eq "grt"} {
 }
 report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_start_timing.rpt
 
-set protected [read_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt]
-protect_nets $protected
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-release_nets $protected
+if {$mode eq "func"} {
+  report_group_clocks $::env(REPORTS_DIR)/5_1_clock_groups_balanced.rpt
+  repair_design_helper
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -verbose
+  report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_setup_timing.rpt
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  set protected [read_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt]
+  protect_nets $protected
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  release_nets $protected
+}
 
 if {$stage eq "grt"} {
   global_route -start_incremental
@@ -51,4 +68,9 @@ if {$stage eq "grt"} {
 }
 check_placement -verbose
 report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_timing.rpt
+if {$mode eq "func"} {
+  write_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt [setup_path_nets 25 20000]
+  report_group_clocks $::env(REPORTS_DIR)/5_1_clock_groups.rpt
+  report_buffer_share $::env(REPORTS_DIR)/5_1_grt_buffers.rpt
+}
 orfs_write_db $::env(RESULTS_DIR)/$odb
