@@ -11,7 +11,7 @@ include flow/mtu_tile/flow.mk
 -include flow/mtu_top/flow.mk
 
 .PHONY: ci lock model-test reset-xcheck bench bench-tile bench-top early-tile early-top floorplan-check \
-	signoff signoff-tile signoff-top checks checks-tile checks-top
+	signoff signoff-tile signoff-top checks checks-tile checks-top ir-maps
 
 # Continuous integration: lock, sources, benches and mutants, tile placement,
 # early checks. The tile is placed once, before anything that reads it, because
@@ -97,8 +97,8 @@ checks-tile: tile-views
 	done
 	python3 scripts/scan_flush.py --netlist $(TILE_RESULTS)/6_final.odb --top mtu_tile \
 	  --chains $(TILE_VIEWS)/scan_chains.txt --work $(CHECKS_OUT)/scan_flush_tile
-	python3 scripts/ir_shift.py --only tile --tile-odb $(TILE_RESULTS)/6_final.odb \
-	  --tile-spef $(TILE_RESULTS)/6_final.spef --out $(CHECKS_OUT)/ir_shift_tile
+	python3 scripts/ir_maps.py --only tile --jobs 3 --tile-odb $(TILE_RESULTS)/6_final.odb \
+	  --tile-spef $(TILE_RESULTS)/6_final.spef --out $(CHECKS_OUT)/ir_maps
 
 checks-top: tile-views
 	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
@@ -115,5 +115,14 @@ checks-top: tile-views
 	  --jobs $(SIGNOFF_CORES) --work $(CHECKS_OUT)/scan_flush_top
 	python3 scripts/reset_xcheck.py --netlist $(TOP_FINAL)/6_final.v --netlist $(TILE_RESULTS)/6_final.v
 	python3 scripts/flat_timing.py -j $(SIGNOFF_CORES) --out $(CHECKS_OUT)/flat_timing
-	python3 scripts/ir_shift.py --tile-odb $(TILE_RESULTS)/6_final.odb --top-odb $(TOP_FINAL)/6_final.odb \
-	  --tile-lib $(TILE_VIEWS)/mtu_tile_typical.lib --out $(CHECKS_OUT)/ir_shift
+	$(MAKE) ir-maps
+
+# Static IR drop of the functional and scan shift workloads at both levels
+# and combined, with maps, on the final databases
+ir-maps: tile-views
+	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
+	mkdir -p $(CHECKS_OUT)
+	python3 scripts/ir_maps.py --jobs 3 \
+	  --tile-odb $(TILE_RESULTS)/6_final.odb --tile-spef $(TILE_RESULTS)/6_final.spef \
+	  --top-odb $(TOP_FINAL)/6_final.odb --top-spef $(TOP_FINAL)/6_final.spef \
+	  --tile-lib $(TILE_VIEWS)/mtu_tile_typical.lib --out $(CHECKS_OUT)/ir_maps

@@ -105,12 +105,11 @@ First round
        footprint on the M9 straps. IR shares are 2.0% for the top and 0.4%
        for each tile at the workload's own power (3% in all at 1.25
        times).
-     - Tile: sign-off's IR check passes (T4), and the shift drop is 0.257%
-       of VDD at 1.25 times (``ir_shift.py``, T4). Top: sign-off's
-       functional drop 1.58% of VDD (R2, estimate) and the shift drop
-       2.337% of VDD at 1.25 times against 2.5%, 2.567% with the tile's
-       against 3% (``ir_shift.py``, R2 and E7, estimate). Current design:
-       none yet.
+     - ``ir_maps.py`` on T4's tile and E7's top, at 1.25 times power, both
+       workloads: tile 0.401% at most against 0.5%, top 2.209% at most
+       (shift, VDD) against 2.5%, both levels at the worst point 2.209%
+       against 3% (estimate); sign-off's IR check passes on the tile (T4)
+       and gave 1.58% VDD on the top (R2). Current design: none yet.
    * - DR-9
      - Four separately placed clock muxes grow unbalanced trees, so port
        registers of different groups miss the port skew bound.

@@ -149,35 +149,52 @@ with sparser bumps must repeat the analysis.
 
 The static IR limit is 3% of the supply at 1.25 times the workload's power,
 shared as 0.4% for each tile and 2.0% for the top at the workload's own
-power, that is 0.5% and 2.5% at 1.25 times. Each SRAM is counted at
-1.5 mW.
+power, that is 0.5% and 2.5% at 1.25 times. In the functional workload
+every tile merges interleaved-key runs at full rate and every page buffer
+is read and written in nearly every cycle (the top bench's ``workload``
+run, sampled at gate level). In the shift workload all 32 chains shift at
+the staggered rate. The figures below are at 1.25 times the power, from
+``scripts/ir_maps.py`` (``make ir-maps``) on run E7's top and run T4's tile,
+with both levels' own extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - share at 1.25 x power
-     - functional workload
-     - shift workload, at 1.25 x power
-     - run
-   * - ``mtu_tile``
-     - 0.5%
-     - passes sign-off's IR check
-     - 0.257% VDD, 0.248% VSS
-     - T4
-   * - ``mtu_top``
-     - 2.5%
-     - 1.58% VDD, 1.37% VSS in sign-off, against 2.0% (estimate)
-     - 2.337% VDD, 2.265% VSS (estimate)
-     - R2, shift again on E7
-   * - both
-     - 3.0%
-     -
-     - 2.567% VDD, 2.482% VSS (estimate)
-     - R2, again on E7
+   * - workload
+     - rail
+     - tile (limit 0.5%)
+     - top (limit 2.5%)
+     - both at the worst point (limit 3.0%)
+   * - functional
+     - VDD
+     - 0.384%
+     - 1.993%
+     - 1.993%
+   * - functional
+     - VSS
+     - 0.401%
+     - 1.742%
+     - 1.742%
+   * - shift
+     - VDD
+     - 0.257%
+     - 2.209%
+     - 2.209%
+   * - shift
+     - VSS
+     - 0.248%
+     - 2.137%
+     - 2.137%
 
-The top's figures count each tile by its abstract and each SRAM at its
-fixed 1.5 mW, so they are estimates.
+The worst point of the sum lies in the top's own cells in every case, so
+the sum equals the top's drop there. The plain sum of the two levels' worst
+drops, a bound, is 2.377% VDD functional and 2.466% VDD shift. The top
+counts each SRAM at its Liberty power at the workload's activity (4.43 mW)
+plus the specification's 1.5 mW, so its functional figures are an upper
+estimate, and each tile by the power of its own analysis (20.55 mW
+functional, 18.24 mW shift). The SRAM's model is typical only, and the
+top's analysis joins each tile's supply pins in one node, so the top's
+figures are estimates.
 
 Clocks and modes
 ----------------

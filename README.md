@@ -13,14 +13,16 @@ drain and page tracking logic and an AHB-Lite host interface.
 The routed top of run E7: the page trackers and fills in the west strip, the
 SRAM columns, the eight tiles, and the drains in the east strip.
 
-**Status at commit @COMMIT@.** `mtu_tile` is signed off (`signoff run
-signoff/mtu_tile.toml` gives SIGNOFF PASS on runs T4 and R2). `mtu_top` is
-not signed off. Its last routed database, run E7, met setup and hold in
-sign-off's slack check in every mode and corner, but it came from six ECO
-rounds stacked on run R2's route, which the flow no longer has, and its RTL
-predates the drain change of the specification's RTL freeze section. The
-top's flow is now one flow with each repair in its stage (`runs/top_route.rst`,
-runs R4 and R5). No routed top of the current RTL exists yet, so `make
+**Status.** `mtu_tile` is signed off: `signoff run signoff/mtu_tile.toml`
+gives SIGNOFF PASS on runs T4 and R2 (RTL of commit 918582a). `mtu_top` is
+not signed off. Its last routed database, run E7 (flow of commit 2032668),
+met setup and hold in sign-off's slack check in every mode and corner, but
+it came from six ECO rounds stacked on run R2's route, which the flow no
+longer has, and its RTL predates the drain change of the specification's
+RTL freeze section. The top's flow is now one flow with each repair in the
+stage of its cause, and the current RTL (commit f431992) has been taken
+through it to global route in run R5 (flow of commit 3dcf866,
+`runs/top_route.rst`). No routed top of the current RTL exists, so `make
 signoff` does not give SIGNOFF PASS at the top.
 
 ## Targets and results
@@ -43,8 +45,9 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4 / E7 |
 | hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37% | T4 / E7 |
-| static IR drop at 1.25 x power, tile | 0.4% (0.5% at 1.25 x) | functional: passes sign-off; shift: 0.257% VDD, 0.248% VSS | T4 |
-| static IR drop at 1.25 x power, top | 2.0% (2.5% at 1.25 x) | functional (sign-off): 1.58% VDD, 1.37% VSS; shift: 2.337% VDD, 2.265% VSS, 2.567% and 2.482% with the tile's | R2, E7 |
+| static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4 |
+| static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
+| static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
 | scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%), all 32 flushed | E7 |
 | planned size, tile | 50,000 cells | 46,570 routed | T4 |
 | planned size, top's own logic | 200,000 cells | 101,722 with tiles and SRAMs | C2 |
@@ -58,21 +61,33 @@ reference model; both testbenches with coverage and mutants above the bars;
 the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
 `capture`, and its views for the top; the project's own checks, each with a
 self-test that shows it failing on a bad input (`check_chains.py`,
-`check_cells.py`, `check_clocks.tcl`, `flat_timing.py`, `ir_shift.py`,
+`check_cells.py`, `check_clocks.tcl`, `flat_timing.py`, `ir_maps.py`,
 `scan_flush.py`, `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top on the current RTL and flow, which has not been routed (runs R4
-  and R5 reach global route);
+- the top on the current RTL and flow, which has not been routed (run R5
+  reaches global route);
 - the top's detailed route, which has never run to the end: R3 stopped, as
   set, after two passes with 4,246 violations and a 47.8 GB peak, and E7
   kept E6's wires with 4,683 and 149 shorts in sign-off's LVS;
-- sign-off's drc and routing checks on any top since R2, and its clock
-  check, which has not finished on any top from E2 to E7;
-- the ECO stage on the routed top (`flow/mtu_top/eco.tcl`), written and
-  tried on R3's route up to its detailed route, which has not run;
+- sign-off's drc and routing checks on any top since R2;
+- sign-off's clock check, which cannot finish on the top within a working
+  session (on E7 its first of nine audit sessions alone took 2 h 35 min):
+  its row starts with `tool:`, and `check_clocks.tcl` stands in for it
+  (groups' port-register means and clock-path slew at each corner);
+- the ECO stage on the routed top (`flow/mtu_top/eco.tcl`), tried on R3's
+  route in its `func` and `shift` sessions, whose routes have not run;
 - surviving mutants that no port or register specified in the interface
   can show.
+
+`make signoff` cannot finish in six hours on this machine. Measured stage
+times: the tile's detailed route 4 h 05 min at eight threads (T4); the top
+from synthesis to global route about 2 h 30 min (R5); the top's detailed
+route 3 h 05 min for its first two passes at twelve threads (R3), an
+estimated 5 hours to the end; a whole sign-off run of the top 5.6 hours
+without its clock check (R2), which alone does not end in a session. The
+two detailed routes take 20 and up to 48 GB, so they cannot run side by
+side, and the routers and the top's sign-off set the time.
 
 ## Using the repository
 
@@ -86,7 +101,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 | `make top-route MTU_TILE_VIEWS=build/mtu_tile/views_cts` | the top's clock tree, global route and detailed route, with each stage's repairs in `func`, `shift` and `capture` |
 | `make top-final MTU_TILE_VIEWS=build/mtu_tile/views` | the ECO stage on the routed top, its final database and GDS with the tile's final views and GDS |
 | `make top-bumps` | the top's bump feed points, written to `signoff/mtu_top.power.toml` |
-| `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks |
+| `make ir-maps` | static IR drop and maps of the functional and shift workloads at both levels and combined, on the final databases; fails when a rail is over |
+| `make views` | the hand-off views of both levels in `build/views` |
+| `make signoff` | both levels to GDS, `signoff` on each, the project's own checks with the IR maps, and the views |
 
 The test command is `make ci`; `.ci/run` installs what it needs from Debian
 and calls it, with an empty home. Tools needed: OpenROAD with
