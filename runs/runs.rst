@@ -225,6 +225,27 @@ record beside this table.
      - 4,246 router violations after the second pass (42,020 after the first), 47.8 GB peak
      - hold buffers 1,623.6 (22,272 cells)
 
+   * - R4
+     - mtu_top
+     - f431992
+     - the one flow of commit a2c9931 (scan_clk0 fix of e3fbf8f) from a new synthesis, to the tree and its ``shift`` session; stopped in its ``capture`` session once R5 had shown the better start
+     - +90.6 after placement (ideal clocks); -0.9 after the tree
+     - -0.9
+     - -27.7 (slow), -26.4 (fast) after the tree; ``shift`` +10.0 after its session
+     - not routed
+     - not routed
+     - hold buffers 1,788.7 (24,536 cells, 7.23%)
+   * - R5
+     - mtu_top
+     - f431992
+     - R4 with the grid's stacks on the M3 and M4 grid, V1 at 0.288 um, the delay cells free for hold, M2 and M3 adjustments of 0.5 and 0.4; to global route with its sessions (flow of commit 3dcf866)
+     - +94.5 after placement (ideal clocks); -2.6 after the tree; -355.2 at global route after the group balance (delay cells added for hold at the tree)
+     - -186,816 at global route
+     - +9.9 (slow), +5.5 (fast) after the tree, ``shift`` +8.3 and ``capture`` +6.9 after theirs; -33.6 at global route before its functional repair, which had not finished
+     - 0 at global route
+     - not routed
+     - hold buffers 1,217.9 after the tree (11,937 cells, 5.04%); group clock spread 26.6 ps SS after the balance
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
 ``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4 and R5).

@@ -22,8 +22,11 @@ longer has, and its RTL predates the drain change of the specification's
 RTL freeze section. The top's flow is now one flow with each repair in the
 stage of its cause, and the current RTL (commit f431992) has been taken
 through it to global route in run R5 (flow of commit 3dcf866,
-`runs/top_route.rst`). No routed top of the current RTL exists, so `make
-signoff` does not give SIGNOFF PASS at the top.
+`runs/top_route.rst`). R5 met hold after the tree with half of R3's hold
+buffers, but at global route it misses setup by 355.2 ps at SS, behind
+the delay cells that the hold repairs put on functional paths. No routed
+top of the current RTL exists, so `make signoff` does not give SIGNOFF
+PASS at the top.
 
 ## Targets and results
 
@@ -36,7 +39,7 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
 | core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS) | E7 |
 | hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF) | E7 |
-| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF | E7 |
+| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 26.6 ps SS, 18.3 ps FF after the balance (41.7 ps SS estimated afresh) | E7; R5 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
@@ -44,7 +47,7 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4 / E7 |
-| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37% | T4 / E7 |
+| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top after the tree 5.04% with the delay cells (R3 6.91% of the same measure) | T4 / E7; R5 |
 | static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4 |
 | static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
 | static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
@@ -106,7 +109,10 @@ side, and the routers and the top's sign-off set the time.
 | `make signoff` | both levels to GDS, `signoff` on each, the project's own checks with the IR maps, and the views |
 
 The test command is `make ci`; `.ci/run` installs what it needs from Debian
-and calls it, with an empty home. Tools needed: OpenROAD with
+and calls it, with an empty home. On commit 6a434c3 it passed in 68 minutes on a machine shared with a
+layout run: the top's bench, coverage and mutants (29 minutes) run beside
+the tile's placement, whose global placement took 29.5 minutes at six
+threads and used little more than one core, and the early checks follow. Tools needed: OpenROAD with
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog, Python 3, KLayout's Python module (`$PYTHON_EXE`) and the
 installed `signoff` command, which is the project's sign-off. The project
