@@ -300,14 +300,19 @@ synchronizer in their own domain.
        ``DONE_COUNT`` and the staging registers. A running job finishes
        unreported
 
-After a core reset the engine takes and drops every read return for 512
-``core_clk`` cycles and issues no request in that window, and
-``rd_req_valid``, ``rd_ret_ready`` and ``wr_valid`` are low from the second
-edge after the reset falls to the third after it rises. During a fabric
-reset and for two ``fabric_clk`` cycles after it, ``ahb_hreadyout`` is low,
-so the bus must route it into ``ahb_hready``. The outcome of a reset that
-meets a descriptor or outcome transfer is given in the Hexham-MTU
-interface, section Resets.
+While ``core_rst_n`` is low, ``rd_req_valid``, ``rd_ret_ready`` and
+``wr_valid`` are low, and ``rd_ret_ready`` changes back to 1 at the fourth
+``core_clk`` rising edge after the pin rises. Their flops are cleared as
+the pin falls, so no channel handshake completes at an edge while the reset
+is asserted. After a core reset the engine takes and drops every read
+return for 512 ``core_clk`` cycles, and takes no descriptor and issues no
+request in that window.
+
+While ``fabric_rst_n`` is low, and until the third ``fabric_clk`` rising
+edge after it rises, ``ahb_hreadyout`` is low, so the bus must route it into
+``ahb_hready``. An access that meets the reset then waits on the bus and is
+taken after it. The outcome of a reset that meets a descriptor or outcome
+transfer is given in the Hexham-MTU interface, section Resets.
 
 In test mode the synchronizers are bypassed and the reset ports drive the
 resets directly. The tester must change them only while the scan clocks

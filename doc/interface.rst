@@ -202,16 +202,17 @@ AHB-Lite slave
 
 The slave adds no wait states and ``ahb_hresp`` is always OKAY.
 ``ahb_hreadyout`` is low while the fabric domain is in reset, including the
-two ``fabric_clk`` cycles in which the reset synchronizer releases, and high
-otherwise, so an access presented right after ``fabric_rst_n`` rises is
-held on the bus until the slave can take it. A transfer is taken when ``ahb_hsel``,
+cycles in which the reset synchronizer releases, and high otherwise, so an
+access presented across a fabric reset is held on the bus until the slave
+can take it (section Resets). A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high in its address phase. Only
 word accesses (``ahb_hsize`` = 2) are defined; other sizes are treated as
 word accesses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. The register
 is addressed by ``ahb_haddr[7:2]``; bits 31:8 and 1:0 are ignored. Read
 data is returned in the data phase. A read of an unmapped offset returns 0,
 and a write to one has no effect. A read in the data phase right after a
-write to the same register returns the new value.
+write to the same register returns the new value. Bits that the table does
+not name read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -339,19 +340,32 @@ minimum length of each and its effect when it is asserted alone.
        ``DONE_COUNT`` and the staging registers; a running job finishes and
        its outcome is not reported
 
-From the second ``core_clk`` rising edge after ``core_rst_n`` falls until
-the third rising edge after it rises, ``rd_req_valid``, ``rd_ret_ready`` and
-``wr_valid`` are low, so a return or write offered right after the reset
-ends waits on its handshake. A request or write that was not accepted is
-abandoned. Once the core reset has ended, ``rd_ret_ready`` is high and every
-return that arrives within the next 512 ``core_clk`` cycles is accepted and
-dropped, because returns of the aborted job may still be in flight; no
-request is issued in that window. After it, a queued descriptor starts as usual.
+The flops that drive ``rd_req_valid``, ``rd_ret_ready``, ``wr_valid`` and
+``ahb_hreadyout`` are cleared asynchronously as their reset pin falls,
+through the reset synchronizer, so they are low at every clock edge while
+the pin is low and no port takes a transfer while the logic behind it is in
+reset. As with any asynchronous reset, an edge that comes within the clear
+path's own delay after the fall (pin, synchronizer, port flop, output) can
+still see the old value. On the channels the logic behind the port takes its
+reset one edge after that, so such a transfer counts as one taken before the
+reset and is abandoned with the job. On the AHB-Lite slave the registers can
+take their reset at that same edge, so an access taken there may be lost.
 
-While ``fabric_rst_n`` is low, and for two ``fabric_clk`` cycles after it
-rises, ``ahb_hreadyout`` is low and the slave takes no transfer. An access
-presented in the first cycle after the reset ends completes as soon as
-``ahb_hreadyout`` rises.
+While ``core_rst_n`` is low, ``rd_req_valid``, ``rd_ret_ready`` and
+``wr_valid`` are low. A request or write that was not accepted is
+abandoned. ``rd_ret_ready`` changes back to 1 at the fourth ``core_clk``
+rising edge after ``core_rst_n`` rises, so a return is first taken at the
+fifth, and a return or write offered right after the reset waits on its
+handshake. Every return that arrives in the 512 ``core_clk`` cycles after
+that is accepted and dropped, because returns of the aborted job may still
+be in flight, and no descriptor is taken and no request is issued in that
+window. After it, a queued descriptor starts as usual.
+
+While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low and the slave takes
+no transfer. An access whose address phase meets the first ``fabric_clk``
+edge after the fall waits on the bus and is taken after the reset.
+``ahb_hreadyout`` changes to 1 at the third ``fabric_clk`` rising edge after
+``fabric_rst_n`` rises, so an access is first taken at the fourth.
 
 Outcomes at the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,6 +398,12 @@ taken cleared or mixed. A reset that meets a transfer has these outcomes:
        the next descriptor
    * - both resets together
      - both domains start empty; no event is set
+
+A job's outcome reaches the fabric domain at most three ``core_clk`` and
+four ``fabric_clk`` cycles after its last write is accepted: the drain
+reports the tile complete, the job control raises its request two cycles
+later, and the request passes the fabric side's two-flop synchronizer. A
+core reset before then can still give ``ABORTED``.
 
 When the acknowledgement and the core's reset reach the fabric domain in the
 same cycle, the descriptor stays queued. When an outcome and the core's
@@ -502,4 +522,6 @@ count 0 appears 11 cycles after the last token is sampled.
 
 Throughput: the tile emits up to 4 records per cycle and sustains at least 3
 over a merge of 8 random-key runs of 512 records, when its leaves are fed
-from the top's page buffers at the read round trip of 48 cycles.
+from the top's page buffers at the read round trip of 48 cycles. The rate is
+counted for each tile from the job's first read request to the tile's last
+write beat.

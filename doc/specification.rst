@@ -354,7 +354,7 @@ Job control
 ~~~~~~~~~~~
 
 The core side takes a descriptor when it is idle, the previous outcome has
-been handed over and every channel is out of its drain window. It checks
+been handed over and the 512-cycle window after a core reset has ended. It checks
 the descriptor as the interface document states. A refused descriptor is
 answered with the outcome "refused" and causes no memory traffic. An
 accepted one starts all four channels in the same cycle with the
@@ -379,10 +379,16 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and
-released synchronously by ``mtu_reset_sync``, whose two flops are the only
-non-scan flops. Every other flop uses a synchronous reset, because ASAP7's
-scan flops have none. In test mode the reset port drives the reset
-directly. The minimum lengths of the interface document follow from the
+released synchronously by ``mtu_reset_sync``. The logic takes its reset
+synchronously, because ASAP7's scan flops have no asynchronous reset: the
+host registers from the synchronizer's output, the core from each group's
+registered copy of it, one edge later. A handshake port flop that took its
+reset at the same edge as the logic behind it would still show the old
+handshake at that edge, so the flops of ``rd_req_valid``, ``rd_ret_ready``,
+``wr_valid`` and ``ahb_hreadyout`` are also cleared asynchronously by the
+synchronizer's output, which falls with the pin. These 13 flops and the
+synchronizers' four are the only non-scan flops. In test mode the reset port
+drives the reset directly. The minimum lengths of the interface document follow from the
 longest chain that a reset must clear: the core reset must outlast the
 fabric side's view of "core alive" (two to three fabric cycles), the
 withdrawal of the request and its arrival back in the core (two to three
@@ -594,3 +600,12 @@ Changes after the freeze:
      - run E7: the worst ``fabric_clk`` setup path runs from
        ``ahb_hwdata[0]`` through the SUBMIT decode into the select of all
        112 bits of entry 0 (met by 388.0 ps)
+   * - ``mtu_fill``, ``mtu_page_tracker``, ``mtu_drain``, ``mtu_ahb_regs``
+     - the flops of ``rd_ret_ready``, ``rd_req_valid``, ``wr_valid`` and
+       ``ahb_hreadyout`` are also cleared asynchronously by the reset
+       synchronizer's output (13 non-scan flops)
+     - a failing test: an AHB-Lite access whose address phase met the first
+       ``fabric_clk`` edge after ``fabric_rst_n`` fell was lost, and each
+       channel completed handshakes at the first two ``core_clk`` edges
+       after ``core_rst_n`` fell, because each port flop took its reset at
+       the same edge as the logic behind it

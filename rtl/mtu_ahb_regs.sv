@@ -346,9 +346,11 @@ module mtu_ahb_regs (
     end
   end
 
-  // Bus held off until the synchronized reset is released, because an
-  // access made while the synchronizer still holds reset would be lost
-  always_ff @(posedge clk) begin
+  // Bus held off while the synchronized reset is low, because an access
+  // made then would be lost. The flop is cleared asynchronously, so that
+  // ahb_hreadyout is already low at the first edge after fabric_rst_n falls,
+  // the edge at which the rest of the registers take their reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_hreadyout <= 1'b0;
     end else begin

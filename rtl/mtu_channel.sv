@@ -5,6 +5,9 @@ module mtu_channel #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  // The synchronized core reset ahead of the group's copy: it falls with
+  // core_rst_n and clears the handshake port flops at once
+  input  logic         port_rst_n,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         test_mode,
@@ -81,6 +84,7 @@ module mtu_channel #(
   ) tracker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .job_start      (job_start),
     .job_src_base   (job_src_base),
@@ -107,6 +111,7 @@ module mtu_channel #(
   mtu_fill fill (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .rd_ret_valid      (rd_ret_valid),
     .rd_ret_ready      (rd_ret_ready),
@@ -169,6 +174,7 @@ module mtu_channel #(
   ) drain (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .job_start      (job_start),
     .job_dst_base   (job_dst_base),

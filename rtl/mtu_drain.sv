@@ -13,6 +13,7 @@ module mtu_drain #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // Job
@@ -332,8 +333,12 @@ module mtu_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The port flop is also cleared asynchronously when core_rst_n falls, so
+  // that no write is taken at an edge while the drain is in reset
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      wr_valid <= 1'b0;
+    end else if (!rst_n) begin
       wr_valid <= 1'b0;
     end else if (take_write) begin
       wr_valid <= queue_filled;
@@ -349,8 +354,10 @@ module mtu_drain #(
                    | (queue_valid[1] & (queue_tile[1] == 1'(i)));
   end
 
+  // The write register's flop clears as core_rst_n falls, one edge ahead of
+  // the rest of the drain, so the checks hold only with both resets high.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && port_rst_n) begin
       assert (!(grant[0] && grant[1]));
       assert (!(granted && queue_valid[push_slot]));
       assert (!(&queue_valid && !wr_valid));

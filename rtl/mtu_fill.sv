@@ -10,6 +10,7 @@
 module mtu_fill (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // Read returns
@@ -146,9 +147,19 @@ module mtu_fill (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
-      rd_ret_ready <= 1'b0;
     end else begin
       wait_valid <= wait_next;
+    end
+  end
+
+  // The port flop is also cleared asynchronously when core_rst_n falls, so
+  // that no return is taken at an edge while the fill is in reset
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      rd_ret_ready <= 1'b0;
+    end else if (!rst_n) begin
+      rd_ret_ready <= 1'b0;
+    end else begin
       rd_ret_ready <= ~wait_next;
     end
   end

@@ -13,6 +13,7 @@ module mtu_page_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // Job
@@ -214,8 +215,12 @@ module mtu_page_tracker #(
   assign request = (|open) & candidate_aligned & room & ~flushing;
   assign load = ~rd_req_valid | rd_req_ready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The port flop is also cleared asynchronously when core_rst_n falls, so
+  // that no request is taken at an edge while the tracker is in reset
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      rd_req_valid <= 1'b0;
+    end else if (!rst_n) begin
       rd_req_valid <= 1'b0;
     end else if (load) begin
       rd_req_valid <= request;

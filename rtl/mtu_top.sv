@@ -4,7 +4,10 @@
 // which runs on core_clk, or on scan_clk<c> in test mode. The AHB-Lite
 // registers run on fabric_clk and hand descriptors to the job control on
 // group 0's clock. Every clock group gets its own registered copy of the
-// synchronized core reset.
+// synchronized core reset. The flops that drive the channels' handshake
+// ports are also cleared asynchronously by the synchronized core reset
+// itself, and ahb_hreadyout by the synchronized fabric reset, so that no
+// port takes a transfer at an edge while its logic is in reset.
 
 module mtu_top (
   // Clocks and resets
@@ -214,6 +217,7 @@ module mtu_top (
     ) unit (
       .clk              (group_clk[c]),
       .rst_n            (group_rst_n[c]),
+      .port_rst_n       (core_rst_sync_n),
       .scan_en          (scan_en),
       .test_mode        (test_mode),
       .job_start        (job_start),

@@ -68,6 +68,9 @@ export SCAN_CLOCK_NAMES = shift_clk0 shift_clk1 shift_clk2 shift_clk3
 export SCAN_CLOCK_PHASES = 0 1.25 2.5 3.75
 export SCAN_FUNCTIONAL_CLOCK_PORTS = core_clk fabric_clk
 export SCAN_RESET_SYNC_FLOPS = 4
+# rd_req_valid, rd_ret_ready and wr_valid of each channel, and ahb_hreadyout,
+# whose flops the synchronized resets clear asynchronously
+export SCAN_PORT_RESET_FLOPS = 13
 export SCAN_BLOCK_MASTER = mtu_tile
 export SCAN_BLOCK_CHAINS = $(MTU_TILE_VIEWS)/scan_chains.txt
 

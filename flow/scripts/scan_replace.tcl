@@ -16,7 +16,7 @@ proc scan_port_behind { net } {
       return ""
     }
     set inputs {}
-    foreach iterm [$driver getITerms] {
+    foreach iterm [[$driver getInst] getITerms] {
       if { [$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal] } {
         lappend inputs $iterm
       }
@@ -26,6 +26,51 @@ proc scan_port_behind { net } {
       return ""
     }
     set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc scan_port_ahead { net } {
+  # Follow a net forward through buffers and inverters to an output port.
+  set nets [list $net]
+  for { set depth 0 } { [llength $nets] > 0 && $depth < 8 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" } {
+          return [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { [$master isSequential] } {
+          continue
+        }
+        set inputs 0
+        set outputs {}
+        foreach other [$inst getITerms] {
+          if { [$other getSigType] ne "SIGNAL" } {
+            continue
+          }
+          if { [$other isInputSignal] } {
+            incr inputs
+          } elseif { [$other isOutputSignal] } {
+            lappend outputs [$other getNet]
+          }
+        }
+        if { $inputs == 1 && [llength $outputs] == 1 } {
+          lappend next [lindex $outputs 0]
+        }
+      }
+    }
+    set nets $next
   }
   return ""
 }
@@ -70,6 +115,7 @@ set twins [dict create]
 set counts [dict create]
 set unexpected [dict create]
 set reset_flops 0
+set port_flops 0
 set gates 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -97,17 +143,25 @@ foreach inst [$block getInsts] {
     incr gates
   } elseif { [regexp {^DFFASRHQNx1_} $name] } {
     # A flop with an asynchronous reset has no scan twin. Only reset
-    # synchronizers may have one, so its reset must come from a port.
+    # synchronizers, whose reset comes from a port, and the flops that drive
+    # handshake output ports, which a synchronized reset clears at once, may
+    # have one.
     set source [scan_port_behind [[$inst findITerm RESETN] getNet]]
     if { $source eq "" } {
       set source [scan_port_behind [[$inst findITerm SETN] getNet]]
     }
-    if { $source eq "" } {
-      dict lappend unexpected "$name not reset from a port" [$inst getName]
+    if { $source ne "" } {
+      dict incr counts "$name (reset synchronizer, reset $source)"
+      incr reset_flops
       continue
     }
-    dict incr counts "$name (reset synchronizer, reset $source)"
-    incr reset_flops
+    set port [scan_port_ahead [[$inst findITerm QN] getNet]]
+    if { $port eq "" } {
+      dict lappend unexpected "$name neither reset from a port nor driving one" [$inst getName]
+      continue
+    }
+    dict incr counts "$name (port flop)"
+    incr port_flops
   } else {
     dict lappend unexpected $name [$inst getName]
   }
@@ -115,6 +169,8 @@ foreach inst [$block getInsts] {
 
 set expected_reset_flops \
   [expr { [info exists ::env(SCAN_RESET_SYNC_FLOPS)] ? $::env(SCAN_RESET_SYNC_FLOPS) : 0 }]
+set expected_port_flops \
+  [expr { [info exists ::env(SCAN_PORT_RESET_FLOPS)] ? $::env(SCAN_PORT_RESET_FLOPS) : 0 }]
 if { [dict size $unexpected] > 0 } {
   dict for {what names} $unexpected {
     puts "scan_replace: unexpected $what: [llength $names], e.g. [lrange $names 0 2]"
@@ -124,6 +180,10 @@ if { [dict size $unexpected] > 0 } {
 if { $reset_flops != $expected_reset_flops } {
   error "scan_replace: $reset_flops reset synchronizer flops, where SCAN_RESET_SYNC_FLOPS\
     is $expected_reset_flops"
+}
+if { $port_flops != $expected_port_flops } {
+  error "scan_replace: $port_flops port flops with an asynchronous reset, where\
+    SCAN_PORT_RESET_FLOPS is $expected_port_flops"
 }
 if { [llength $swaps] == 0 } {
   error "scan_replace: no flip-flop to replace"
@@ -187,5 +247,5 @@ if { [lindex $texts 0] ne [lindex $texts 1] } {
 dict for {what count} $counts {
   puts [format "scan_replace: %6d  %s" $count $what]
 }
-puts "scan_replace: swapped [llength $swaps] flops, left $gates clock gates and\
-  $reset_flops reset synchronizer flops; SE on $enable_port, SI on scan_si_tie until stitching"
+puts "scan_replace: swapped [llength $swaps] flops, left $gates clock gates,\
+  $reset_flops reset synchronizer flops and $port_flops port flops; SE on $enable_port, SI on scan_si_tie until stitching"
