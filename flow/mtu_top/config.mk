@@ -103,6 +103,15 @@ export POST_CTS_TCL = $(MTU_TOP_FLOW)/post_cts.tcl
 export MTU_FLOW_SDC = $(MTU_TOP_FLOW)/mtu_top_flow.sdc
 export HOLD_SLACK_MARGIN = 10
 
+# Hold repair in shift and capture
+# Those sessions cannot see functional setup, so they keep off the nets
+# within MTU_PROTECT_MARGIN ps of it and use no delay cell above HB1xp67
+# (about 30 ps at SS). In R5, with 25 ps and every delay cell free, they put
+# HB4xp67 cells of 96 to 126 ps on functional paths, and functional setup
+# started global route at -355.2 ps.
+export MTU_PROTECT_MARGIN = 60
+export MTU_TEST_DONT_USE = HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -17,7 +17,7 @@ read_sdc $::env(MTU_FLOW_SDC)
 # enables), which the repair cannot close: 400 iterations took 8 minutes
 # and gained 7 ps. Hold follows, on every endpoint. Hold in shift and
 # capture follows in sessions of their own (test_hold.tcl), which keep off
-# the nets within 25 ps of functional setup written here.
+# the nets near functional setup written here.
 estimate_parasitics -placement
 repair_timing_helper -setup -max_iterations 100
 repair_timing_helper -hold
@@ -25,7 +25,7 @@ repair_timing_helper -hold
 detailed_placement {*}$::env(MTU_DETAIL_PLACEMENT_ARGS)
 check_placement -verbose
 estimate_parasitics -placement
-write_net_names $::env(RESULTS_DIR)/cts_protected_nets.txt [setup_path_nets 25 20000]
+write_net_names $::env(RESULTS_DIR)/cts_protected_nets.txt [setup_path_nets $::env(MTU_PROTECT_MARGIN) 50000]
 report_corner_timing $::env(REPORTS_DIR)/4_cts_timing.rpt
 report_group_clocks $::env(REPORTS_DIR)/4_clock_groups.rpt
 report_buffer_share $::env(REPORTS_DIR)/4_buffers.rpt

@@ -56,16 +56,17 @@ remove_fillers
 
 # Repair
 # Functional setup goes first, then hold at both corners. The test modes
-# repair hold alone and keep off the nets within 25 ps of functional setup
-# that the functional session wrote.
+# repair hold alone and keep off the nets near functional setup
+# that the functional session wrote, with the larger delay cells barred.
 if {$mode eq "func"} {
   repair_design_helper
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -verbose
   repair_timing -hold -hold_margin 5 -verbose
-  write_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt [setup_path_nets 25 20000]
+  write_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt [setup_path_nets $::env(MTU_PROTECT_MARGIN) 50000]
 } else {
   set protected [read_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt]
   protect_nets $protected
+  set_dont_use $::env(MTU_TEST_DONT_USE)
   repair_timing -hold -hold_margin 5 -verbose
   release_nets $protected
 }

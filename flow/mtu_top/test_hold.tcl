@@ -3,14 +3,15 @@
 # The functional session (func, at global route only) repairs slew, setup
 # and hold on the flow's constraints. Setup takes a 5 ps margin towards
 # sign-off's extraction and may swap cells to a lower threshold. It writes
-# the nets within 25 ps of functional setup for the test modes.
+# the nets within MTU_PROTECT_MARGIN of functional setup for the test modes.
 #
 # In shift and capture the group muxes pass the scan clocks and the fabric
 # domain runs on scan_clk0, so the clock arrivals differ from the
 # functional mode's, and the flow's constraints cannot show them. Each mode
 # is read here alone, as sign-off reads it, after the stage's functional
-# repair. That repair wrote the nets on paths within 25 ps of functional
-# setup, which this mode cannot see, and they stay free of its hold buffers.
+# repair. That repair wrote the nets on paths near functional setup, which
+# this mode cannot see. They stay free of its hold buffers, and the larger
+# delay cells are barred (MTU_TEST_DONT_USE).
 # On global-route parasitics the repair routes each net that it changes,
 # so that no net is timed without wires.
 
@@ -53,6 +54,7 @@ if {$mode eq "func"} {
 } else {
   set protected [read_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt]
   protect_nets $protected
+  set_dont_use $::env(MTU_TEST_DONT_USE)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   release_nets $protected
 }
@@ -69,7 +71,7 @@ if {$stage eq "grt"} {
 check_placement -verbose
 report_corner_timing $::env(REPORTS_DIR)/${stage}_${mode}_timing.rpt
 if {$mode eq "func"} {
-  write_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt [setup_path_nets 25 20000]
+  write_net_names $::env(RESULTS_DIR)/${stage}_protected_nets.txt [setup_path_nets $::env(MTU_PROTECT_MARGIN) 50000]
   report_group_clocks $::env(REPORTS_DIR)/5_1_clock_groups.rpt
   report_buffer_share $::env(REPORTS_DIR)/5_1_grt_buffers.rpt
 }
