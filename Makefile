@@ -89,6 +89,8 @@ checks: checks-tile checks-top
 
 checks-tile: tile-views
 	mkdir -p $(CHECKS_OUT)
+	openroad -python -exit scripts/check_floorplan.py --level mtu_tile --odb $(TILE_RESULTS)/6_final.odb \
+	  --config flow/mtu_tile/config.mk
 	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt
 	openroad -python -exit scripts/check_cells.py --odb $(TILE_RESULTS)/6_final.odb --level mtu_tile
 	for corner in slow typical fast; do \
@@ -103,6 +105,9 @@ checks-tile: tile-views
 checks-top: tile-views
 	$(MAKE) top-final MTU_TILE_VIEWS=$(TILE_VIEWS)
 	mkdir -p $(CHECKS_OUT)
+	openroad -python -exit scripts/check_floorplan.py --level mtu_top --odb $(TOP_FINAL)/6_final.odb \
+	  --config flow/mtu_top/config.mk --tile-odb $(TILE_RESULTS)/6_final.odb \
+	  --tile-chains $(TILE_VIEWS)/scan_chains.txt
 	python3 scripts/check_chains.py --tile $(TILE_VIEWS)/scan_chains.txt --top $(TOP_FINAL)/scan_chains.txt
 	openroad -python -exit scripts/check_cells.py --odb $(TOP_FINAL)/6_final.odb --level mtu_top
 	for corner in slow typical fast; do \

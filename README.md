@@ -39,9 +39,9 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
 | core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS) | E7 |
 | hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF) | E7 |
-| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 26.6 ps SS, 18.3 ps FF after the balance (41.7 ps SS estimated afresh) | E7; R5 |
+| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 26.6 ps SS, 18.3 ps FF after the balance (41.7 ps SS estimated afresh) | E7; R5 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
-| engine sustained rate, lowest tile, 48-cycle memory latency | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
+| engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
 | coverage, lines and branches, both levels | 90% | 100% (three reasoned exclusions at the top) | `signoff` coverage |
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
@@ -76,8 +76,10 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - sign-off's drc and routing checks on any top since R2;
 - sign-off's clock check, which cannot finish on the top within a working
   session (on E7 its first of nine audit sessions alone took 2 h 35 min):
-  its row starts with `tool:`, and `check_clocks.tcl` stands in for it
-  (groups' port-register means and clock-path slew at each corner);
+  its row starts with `tool:`, and `check_clocks.tcl` stands in for it only
+  in part: it judges the spread of the groups' mean port-register arrivals
+  at each corner, and neither single port registers nor clock slew, which
+  no SDC limits (sign-off's last verdict, on R2, failed on both);
 - the ECO stage on the routed top (`flow/mtu_top/eco.tcl`), tried on R3's
   route in its `func` and `shift` sessions, whose routes have not run;
 - surviving mutants that no port or register specified in the interface
