@@ -654,6 +654,31 @@ def walk_chain(block, in_port, out_port, block_chains, cache):
         net = pin.getNet()
 
 
+def drives_output_port(inst):
+    """True if the flop's output reaches an output port through buffers and inverters."""
+    if inst is None:
+        return False
+    term = inst.findITerm("QN")
+    nets = [term.getNet()] if term is not None else []
+    for _ in range(8):
+        following = []
+        for net in nets:
+            if net is None:
+                continue
+            if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
+                return True
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal() or iterm.getInst().getMaster().isSequential():
+                    continue
+                signals = [other for other in iterm.getInst().getITerms() if other.getSigType() == "SIGNAL"]
+                inputs = [other for other in signals if other.isInputSignal()]
+                outputs = [other for other in signals if other.isOutputSignal()]
+                if len(inputs) == 1 and len(outputs) == 1:
+                    following.append(outputs[0].getNet())
+        nets = following
+    return False
+
+
 def check_scan(context, report):
     block = context["block"]
     targets = context["targets"]
@@ -662,6 +687,7 @@ def check_scan(context, report):
     # Sequential cells
     scan_flops = set()
     other_flops = []
+    other_insts = {}
     latches = []
     for inst in block.getInsts():
         cell = kind(inst.getMaster(), cache)
@@ -671,6 +697,7 @@ def check_scan(context, report):
                 scan_flops.add(plain(inst.getName()))
             else:
                 other_flops.append((name, plain(inst.getName())))
+                other_insts[plain(inst.getName())] = inst
         elif cell == "latch":
             latches.append(plain(inst.getName()))
     if context["level"] == "mtu_tile":
@@ -681,12 +708,19 @@ def check_scan(context, report):
     else:
         value, _ = setting(context, "SCAN_RESET_SYNC_FLOPS")
         allowed = int(value) if value is not None else 0
-        synchronizers = [name for master, name in other_flops if master.startswith("DFFASRHQN")]
-        passed = len(synchronizers) == allowed and len(other_flops) == allowed
-        report.add(passed, "scan: every flop a scan flop but the reset synchronizers",
+        value, _ = setting(context, "SCAN_PORT_RESET_FLOPS")
+        allowed_ports = int(value) if value is not None else 0
+        asynchronous = [name for master, name in other_flops if master.startswith("DFFASRHQN")]
+        port_flops = [name for name in asynchronous if drives_output_port(other_insts[name])]
+        synchronizers = [name for name in asynchronous if name not in port_flops]
+        passed = (len(synchronizers) == allowed and len(port_flops) == allowed_ports
+                  and len(other_flops) == allowed + allowed_ports)
+        report.add(passed, "scan: every flop a scan flop but the reset synchronizers and port flops",
                    f"{len(scan_flops)} scan flops, {len(synchronizers)} reset synchronizer flops,"
-                   f" {len(other_flops) - len(synchronizers)} others",
-                   f"{allowed} synchronizer flops (SCAN_RESET_SYNC_FLOPS), no other")
+                   f" {len(port_flops)} asynchronously cleared port flops,"
+                   f" {len(other_flops) - len(asynchronous)} others",
+                   f"{allowed} synchronizer flops (SCAN_RESET_SYNC_FLOPS), {allowed_ports} port flops"
+                   " (SCAN_PORT_RESET_FLOPS), no other")
 
     # Chain file and ports
     header, chains = read_chains(context["chains"])
@@ -1293,6 +1327,7 @@ SELF_TESTS = {
         (edit_widen_channel, ["tiles"], "tiles: channels"),
         (edit_break_scan_input, ["scan"], "scan: chain"),
         (edit_setting("MAX_ROUTING_LAYER", "M8"), ["layers"], "layers: MAX_ROUTING_LAYER"),
+        (edit_setting("SCAN_PORT_RESET_FLOPS", "12"), ["scan"], "scan: every flop a scan flop"),
     ],
 }
 
