@@ -66,7 +66,7 @@
       "+test=tag_error +seed=7",
       "+test=core_reset +seed=8",
       "+test=fabric_reset +seed=9",
-      "+test=reset_sweep +seed=10",
+      "+test=reset_sweep,reset_entry +seed=10",
       "+test=model_case +seed=11"
     ]
   },

@@ -376,6 +376,7 @@ module mtu_top_tb;
   longint wr_last_cycle[CHANNELS];
   bit     variable_latency = 1'b0;
   bit     ret_ready_strict = 1'b1;
+  bit     ready_in_reset = 1'b0;
   int     slot_phase = -1;
   longint request_total = 0;
   longint write_total = 0;
@@ -619,7 +620,7 @@ module mtu_top_tb;
         else if (int'((core_cycle - longint'(slot_phase)) & 7) != sram)
           error($sformatf("channel %0d: SRAM %0d presented a request outside its slot", c, sram));
       end
-      rd_req_ready[c] = checks && !(req_stall_percent > 0 && rand_below(100) < req_stall_percent);
+      rd_req_ready[c] = (checks || ready_in_reset) && !(req_stall_percent > 0 && rand_below(100) < req_stall_percent);
       req_taken_prev[c] = checks && valid && rd_req_ready[c];
       if (req_taken_prev[c])
         on_request(c, address, tag, core_cycle + 1);
@@ -682,7 +683,7 @@ module mtu_top_tb;
       if (wr_period > 0)
         wr_ready[c] = checks && !wr_hold_all && int'((core_cycle + longint'(c)) % longint'(wr_period)) < wr_high;
       else
-        wr_ready[c] = checks && !wr_hold_all && wr_hold_left[c] == 0 &&
+        wr_ready[c] = (checks || ready_in_reset) && !wr_hold_all && wr_hold_left[c] == 0 &&
                       !(wr_stall_percent > 0 && rand_below(100) < wr_stall_percent);
       wr_taken_prev[c] = checks && wvalid && wr_ready[c];
       if (wr_taken_prev[c]) begin
@@ -1878,6 +1879,307 @@ module mtu_top_tb;
       run_one(list[k]);
   endtask
 
+  // reset entry
+  // The edge checks run at the clock edge itself, so they read the values that the flops sample there,
+  // including a port flop cleared as the reset pin falls between two edges.
+  bit entry_watch = 1'b0;
+  int entry_core_edges = 0;
+  int entry_offer_edges = 0;
+  int entry_fabric_edges = 0;
+
+  function automatic void core_edge_check();
+    logic [3:0] requests = rd_req_valid & rd_req_ready;
+    logic [3:0] returns = rd_ret_valid & rd_ret_ready;
+    logic [3:0] writes = wr_valid & wr_ready;
+    if (!entry_watch || core_rst_n)
+      return;
+    entry_core_edges++;
+    if (rd_ret_valid != 4'b0)
+      entry_offer_edges++;
+    if (requests != 4'b0 || returns != 4'b0 || writes != 4'b0)
+      error($sformatf("core_clk edge in core reset: read requests %b, read returns %b, writes %b taken",
+                      requests, returns, writes));
+  endfunction
+
+  function automatic void fabric_edge_check();
+    if (!entry_watch || fabric_rst_n)
+      return;
+    entry_fabric_edges++;
+    if (ahb_hreadyout !== 1'b0)
+      error($sformatf("fabric_clk edge in fabric reset: ahb_hreadyout %b", ahb_hreadyout));
+  endfunction
+
+  // A pin change is placed 1 ps past a 10 ps step from a clock edge, so that it never meets an edge of
+  // either clock (core edges lie on 5 ps and fabric edges on 0 ps of every 10 ps).
+  function automatic real pin_delay(int steps);
+    return 0.001 + 0.01 * real'(rand_below(steps));
+  endfunction
+
+  // One AHB transfer, its address phase driven after a fabric edge with ahb_hreadyout high and
+  // fabric_rst_n falling before the next edge. The master holds each phase while the bus is not ready.
+  task automatic entry_transfer(bit write, logic [7:0] offset, logic [31:0] data, output logic [31:0] rdata,
+                                input string what);
+    bit ready;
+    bit released = 1'b0;
+    int taken_edge = 0;
+    logic at_edge;
+    logic past_edge;
+    longint core_start;
+    longint fabric_start;
+
+    // random phase of fabric_clk against core_clk, taken up before the transfer starts
+    fabric_stretch = 0.05 * real'(rand_below(50));
+    fabric_cycles(2);
+    ahb_align();
+    if (ahb_hreadyout !== 1'b1)
+      error($sformatf("%s: ahb_hreadyout %b before the transfer", what, ahb_hreadyout));
+    rdata = 32'h0;
+
+    fork
+      begin
+        ahb_hsel = 1'b1;
+        ahb_hready = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = write;
+        ahb_hsize = 3'd2;
+        ahb_haddr = {24'h0, offset};
+        do begin
+          @(posedge fabric_clk);
+          if (released)
+            taken_edge++;
+          ready = ahb_hreadyout === 1'b1;
+        end while (!ready);
+        if (!released)
+          error($sformatf("%s: address phase taken before fabric_rst_n rose", what));
+        else if (taken_edge != 4)
+          error($sformatf("%s: address phase taken at fabric edge %0d from the release, expected edge 4",
+                          what, taken_edge));
+        #0.25;
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        if (write)
+          ahb_hwdata = data;
+        do begin
+          @(posedge fabric_clk);
+          ready = ahb_hreadyout === 1'b1;
+          rdata = ahb_hrdata;
+        end while (!ready);
+        #0.25;
+      end
+      begin
+        #(pin_delay(224));
+        fabric_rst_n = 1'b0;
+        core_start = core_cycle;
+        fabric_start = fabric_cycle;
+        while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
+          core_cycles(1);
+        @(posedge fabric_clk);
+        #(pin_delay(248));
+        fabric_rst_n = 1'b1;
+        released = 1'b1;
+
+        // ahb_hreadyout rises at the third edge
+        for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+          @(posedge fabric_clk);
+          at_edge = ahb_hreadyout;
+          #0.05;
+          past_edge = ahb_hreadyout;
+          if (at_edge !== 1'b0 || past_edge !== (edge_count == 3))
+            error($sformatf("%s: ahb_hreadyout %b before and %b after fabric edge %0d from the release, expected to rise at edge 3",
+                            what, at_edge, past_edge, edge_count));
+        end
+      end
+    join
+  endtask
+
+  // Core reset from a random point of a core_clk cycle, held 33 cycles and released at a random point
+  task automatic entry_core_reset(string what);
+    logic [3:0] at_edge;
+    logic [3:0] past_edge;
+
+    @(posedge core_clk);
+    #(pin_delay(124));
+    core_rst_n = 1'b0;
+    repeat (32)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    #(pin_delay(124));
+    core_rst_n = 1'b1;
+
+    // rd_ret_ready rises at the fourth edge
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge core_clk);
+      at_edge = rd_ret_ready;
+      #0.05;
+      past_edge = rd_ret_ready;
+      if (at_edge !== 4'b0 || past_edge !== (edge_count == 4 ? 4'hF : 4'h0))
+        error($sformatf("%s: rd_ret_ready %b before and %b after core edge %0d from the release, expected to rise at edge 4",
+                        what, at_edge, past_edge, edge_count));
+    end
+    core_cycles(1);
+  endtask
+
+  task automatic entry_job(int index);
+    string what = $sformatf("core reset %0d", index);
+    job_entry job = new_job($sformatf("entry%0d", index), 64, 64, KEYS_RANDOM);
+    int writes_wanted = 1 + rand_below(48);
+    longint writes_before = write_total;
+
+    // full rate on even jobs, random stalls on odd ones
+    req_stall_percent = index % 2 == 0 ? 0 : 30;
+    wr_stall_percent = index % 2 == 0 ? 0 : 30;
+
+    submit(job);
+    while (current != job || write_total < writes_before + writes_wanted)
+      core_cycles(1);
+    $display("%s: %0d beats outstanding, %0d write beats of the job taken", what, total_outstanding(),
+             write_total - writes_before);
+    entry_core_reset(what);
+    req_stall_percent = 0;
+    wr_stall_percent = 0;
+
+    wait_drain_window();
+    if (job.completions != 0)
+      error($sformatf("%s: the job completed", what));
+    if (pending.size() == 0 || pending[0] != job)
+      error($sformatf("%s: the interrupted job is not first in line", what));
+    else
+      void'(pending.pop_front());
+    expect_reg(REG_EVENTS, {27'h0, EV_ABORTED}, what);
+    ahb_write(REG_EVENTS, {27'h0, EV_ABORTED});
+    expect_idle(what);
+  endtask
+
+  task automatic test_reset_entry();
+    logic [7:0] offsets[8] = '{REG_SRC_LO, REG_SRC_HI, REG_DST_LO, REG_DST_HI, REG_RUN_LENGTH, REG_RUN_COUNT,
+                               REG_IRQ_ENABLE, REG_RUN_LENGTH};
+    logic [31:0] masks[8] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h00FF_FFFF,
+                              32'h0000_00FF, 32'h0000_001F, 32'h00FF_FFFF};
+    logic [31:0] data;
+    logic [31:0] value;
+    int transfers = 0;
+    int core_resets = 0;
+
+    entry_watch = 1'b1;
+
+    // AHB transfers across the fall of fabric_rst_n, a write and a read of ID in turn
+    for (int i = 0; i < 8; i++) begin
+      string what = $sformatf("write of %02x across fabric reset", offsets[i]);
+      data = 32'h000F_DE7C ^ (32'(i) << 12);
+      entry_transfer(1'b1, offsets[i], data, value, what);
+      expect_reg(offsets[i], data & masks[i], what);
+      what = $sformatf("read %0d of ID across fabric reset", i);
+      entry_transfer(1'b0, REG_ID, 32'h0, value, what);
+      if (value !== ID_VALUE)
+        error($sformatf("%s: %08x, expected %08x", what, value, ID_VALUE));
+      transfers += 2;
+    end
+    $display("reset entry: %0d AHB transfers across a fabric reset, %0d fabric edges in reset", transfers,
+             entry_fabric_edges);
+
+    // core resets in the middle of jobs, with the memory ready throughout
+    ready_in_reset = 1'b1;
+    ret_ready_strict = 1'b0;
+    for (int i = 0; i < 14; i++) begin
+      entry_job(i);
+      core_resets++;
+    end
+    ready_in_reset = 1'b0;
+    $display("reset entry: %0d core resets, %0d core edges in reset, %0d with a read return offered", core_resets,
+             entry_core_edges, entry_offer_edges);
+    if (entry_offer_edges == 0)
+      error("no read return was offered during a core reset");
+    entry_watch = 1'b0;
+
+    run_one(new_job("after_reset_entry", 16, 16, KEYS_RANDOM));
+  endtask
+
+  // several tests in one run
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // Settings and counts that a test judges go back to their start values before the next test.
+  function automatic void restore_settings();
+    req_stall_percent = 0;
+    wr_stall_percent = 0;
+    wr_hold_permille = 0;
+    wr_period = 0;
+    wr_high = 0;
+    variable_latency = 1'b0;
+    ret_ready_strict = 1'b1;
+    strict_order = 1'b1;
+    done_expected = 0;
+    completed_jobs = 0;
+    request_total = 0;
+    write_total = 0;
+    ret_ready_low_cycles = 0;
+    bunched_returns = 0;
+    entry_core_edges = 0;
+    entry_offer_edges = 0;
+    entry_fabric_edges = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      swap_at[c] = -1;
+      wr_beats[c] = 0;
+    end
+  endfunction
+
+  // both resets held past their minimum, the fabric released first
+  task automatic reset_both();
+    longint core_start = core_cycle;
+    longint fabric_start = fabric_cycle;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    while (core_cycle - core_start < 40 || fabric_cycle - fabric_start < 20)
+      core_cycles(1);
+    fabric_rst_n = 1'b1;
+    core_cycles(3);
+    core_rst_n = 1'b1;
+    wait_drain_window();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random_rate": test_random_rate();
+      "run_counts": test_run_counts();
+      "many_jobs": test_many_jobs();
+      "refusals": test_refusals();
+      "ahb": test_ahb();
+      "stalls": test_stalls();
+      "tag_error": test_tag_error();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "reset_sweep": test_reset_sweep();
+      "model_case": test_model_case();
+      "reset_entry": test_reset_entry();
+      default: error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic closing_checks(string name);
+    core_cycles(64);
+    if (current != null || pending.size() != 0)
+      error($sformatf("%0d jobs still expected at the end", pending.size() + (current != null ? 1 : 0)));
+    for (int c = 0; c < CHANNELS; c++)
+      if (outstanding_count[c] != 0 || return_q[c].size() != 0)
+        error($sformatf("channel %0d: %0d requests still outstanding at the end", c, outstanding_count[c]));
+    if (rd_req_valid != 0 || wr_valid != 0)
+      error("channel traffic at the end of the run");
+    if (name != "reset_sweep")
+      expect_reg(REG_DONE_COUNT, 32'(done_expected), {"end of ", name});
+    $display("run %s: %0d jobs completed, %0d read requests, %0d write beats, %0d core cycles",
+             name, completed_jobs, request_total, write_total, core_cycle);
+  endtask
+
   // run control
   // The tiles' own assertions read their state from the first clock edge. A gate-level run
   // starts every register at random, so the assertions wait for the first core reset.
@@ -1935,54 +2237,34 @@ module mtu_top_tb;
         #0.15;
         fabric_tick();
       end
+      forever begin
+        @(posedge core_clk);
+        core_edge_check();
+      end
+      forever begin
+        @(posedge fabric_clk);
+        fabric_edge_check();
+      end
     join_none
 
-    case (test_name)
-      "reset_sweep": watchdog_cycles = 600000;
-      "workload", "random_rate", "model_case": watchdog_cycles = 12000;
-      default: watchdog_cycles = 60000;
-    endcase
+    split_tests(test_name);
+    watchdog_cycles = 0;
+    foreach (tests[k])
+      case (tests[k])
+        "reset_sweep": watchdog_cycles += 600000;
+        "workload", "random_rate", "model_case": watchdog_cycles += 12000;
+        default: watchdog_cycles += 60000;
+      endcase
 
-    // both resets asserted after time zero, so that they fall, and held past their minimum
+    // both resets asserted after time zero, so that they fall
     #0.2;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
-    while (core_cycle < 40 || fabric_cycle < 20)
-      core_cycles(1);
-    fabric_rst_n = 1'b1;
-    core_cycles(3);
-    core_rst_n = 1'b1;
-    wait_drain_window();
-
-    case (test_name)
-      "workload": test_workload();
-      "random_rate": test_random_rate();
-      "run_counts": test_run_counts();
-      "many_jobs": test_many_jobs();
-      "refusals": test_refusals();
-      "ahb": test_ahb();
-      "stalls": test_stalls();
-      "tag_error": test_tag_error();
-      "core_reset": test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "reset_sweep": test_reset_sweep();
-      "model_case": test_model_case();
-      default: error($sformatf("unknown test %s", test_name));
-    endcase
-
-    // closing checks
-    core_cycles(64);
-    if (current != null || pending.size() != 0)
-      error($sformatf("%0d jobs still expected at the end", pending.size() + (current != null ? 1 : 0)));
-    for (int c = 0; c < CHANNELS; c++)
-      if (outstanding_count[c] != 0 || return_q[c].size() != 0)
-        error($sformatf("channel %0d: %0d requests still outstanding at the end", c, outstanding_count[c]));
-    if (rd_req_valid != 0 || wr_valid != 0)
-      error("channel traffic at the end of the run");
-    if (test_name != "reset_sweep")
-      expect_reg(REG_DONE_COUNT, 32'(done_expected), "end of run");
-    $display("run %s: %0d jobs completed, %0d read requests, %0d write beats, %0d core cycles",
-             test_name, completed_jobs, request_total, write_total, core_cycle);
+    foreach (tests[k]) begin
+      if (k > 0)
+        restore_settings();
+      reset_both();
+      run_test(tests[k]);
+      closing_checks(tests[k]);
+    end
     finish_run();
   end
 
