@@ -10,8 +10,8 @@ specification, section RTL freeze) and the one flow for the top.
 
 Bench runs are named ``tile:NAME`` for the tile testbench and ``top:NAME``
 for the top-level testbench (``+test=NAME``), and they run on the current
-RTL. A layout check is named with its run. No layout run of the current
-RTL has finished (run R4 is the first), so where a row's check needs a
+RTL. A layout check is named with its run. No top of the current RTL has
+been routed (run R6 is the latest), so where a row's check needs a
 layout, it gives the last figure, from run E7 on the RTL before the beat
 queue, and says "none yet" for the current design. Figures of the top that
 rest on the SRAM's typical-only view or on the tile's abstract are marked
@@ -310,3 +310,17 @@ Closure of the top
      - Before the final report, such nets get a suffix.
      - The final report's log gives the count of renamed nets. No check
        fails on the reader's warning.
+   * - CL-11
+     - Each handshake port flop took its synchronous reset at the same edge
+       as the logic behind it, so that edge still showed the handshake from
+       before the reset: an AHB-Lite access whose address phase met the
+       first ``fabric_clk`` edge after ``fabric_rst_n`` fell was lost (a
+       write read back 0, ID read 0), and each channel completed handshakes
+       at the first two ``core_clk`` edges after ``core_rst_n`` fell.
+     - high
+     - The flops of ``rd_req_valid``, ``rd_ret_ready``, ``wr_valid`` and
+       ``ahb_hreadyout`` are also cleared asynchronously by the reset
+       synchronizer's output, which falls with the pin (Hexham-MTU
+       specification, sections Resets and RTL freeze).
+     - ``top:reset_entry``, run with ``top:reset_sweep``, which fails on
+       the RTL before the change
