@@ -16,6 +16,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] clock_groups.tcl]
 source [file join [file dirname [info script]] group_balance.tcl]
 set_dont_use $::env(DONT_USE_CELLS)

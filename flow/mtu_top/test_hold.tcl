@@ -25,6 +25,11 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Clock wires as the tree was built (pre_cts.tcl). With the platform's
+# 51 ohm/um at the tree stage, R6's capture session read 9,892 hold misses,
+# most from the tiles' out_data into the drains, that the tree's own timing
+# did not have, and put 22,226 buffers on them.
+set_wire_rc -clock -layer M5
 source [file join [file dirname [info script]] clock_groups.tcl]
 source [file join [file dirname [info script]] protect.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
