@@ -14,19 +14,18 @@ The routed top of run E7: the page trackers and fills in the west strip, the
 SRAM columns, the eight tiles, and the drains in the east strip.
 
 **Status.** `mtu_tile` is signed off: `signoff run signoff/mtu_tile.toml`
-gives SIGNOFF PASS on runs T4 and R2 (RTL of commit 918582a). `mtu_top` is
-not signed off. Its last routed database, run E7 (flow of commit 2032668),
-met setup and hold in sign-off's slack check in every mode and corner, but
-it came from six ECO rounds stacked on run R2's route, which the flow no
-longer has, and its RTL predates the drain change of the specification's
-RTL freeze section. The top's flow is now one flow with each repair in the
-stage of its cause, and the current RTL (commit f431992) has been taken
-through it to global route in run R5 (flow of commit 3dcf866,
-`runs/top_route.rst`). R5 met hold after the tree with half of R3's hold
-buffers, but at global route it misses setup by 355.2 ps at SS, behind
-the delay cells that the hold repairs put on functional paths. No routed
-top of the current RTL exists, so `make signoff` does not give SIGNOFF
-PASS at the top.
+gives SIGNOFF PASS on runs T4 and R2 (RTL of commit 918582a, which the
+tile still has). `mtu_top` is not signed off. Its last routed database,
+run E7 (flow of commit 2032668), met setup and hold in sign-off's slack
+check in every mode and corner, but it came from six ECO rounds stacked on
+run R2's route, which the flow no longer has, and its RTL predates the
+changes of the specification's RTL freeze section. The current RTL (commit
+9db8160, whose handshake port flops are cleared asynchronously as a reset
+pin falls) has been taken through the one flow to the tree stage in run R6
+(flow of commit 7ad54ae, `runs/top_route.rst`). There the test-mode hold
+sessions, now estimating clock wires as the tree was built, added 592
+buffers where the first try had added 24,323. No routed top of the current
+RTL exists, so `make signoff` does not give SIGNOFF PASS at the top.
 
 ## Targets and results
 
@@ -59,17 +58,29 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 ## What is closed and what is open
 
 Closed: the specification, interface and design review record (`doc/`); the
-RTL of both levels, with one change to the drain after freeze; the
-reference model; both testbenches with coverage and mutants above the bars;
+RTL of both levels, with the changes after freeze that the specification
+lists (the drain's beat queue, and the handshake port flops that no longer
+take a transfer at an edge while a reset pin is low, covered by
+`top:reset_entry`); the reference model; both testbenches with coverage and
+mutants above the bars (top: 724 of 724 lines, 317 of 317 branches, mutants
+28 of 30 and control 20 of 20 on commit 96933c8);
 the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
 `capture`, and its views for the top; the project's own checks, each with a
 self-test that shows it failing on a bad input (`check_chains.py`,
 `check_cells.py`, `check_clocks.tcl`, `flat_timing.py`, `ir_maps.py`,
 `scan_flush.py`, `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
+`make signoff` runs `check_floorplan.py` on both final databases, which
+covers the top's floorplan targets that sign-off does not measure
+(channels between tiles, pin edges, M8 and M9 for power only). On R6's
+placement its top level passed 62 of 63 items. The miss was 306 supply
+pins of placement's wire buffers, and after the tree 26,842 pins of the
+buffers added since placement: the flow joins them to the supply nets only
+in its ECO route and final report (`global_connect`), so the item can pass
+only on a final database.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top on the current RTL and flow, which has not been routed (run R5
-  reaches global route);
+- the top on the current RTL and flow, which has not been routed (run R6
+  reaches the tree stage, R5 reached global route on the RTL before);
 - the top's detailed route, which has never run to the end: R3 stopped, as
   set, after two passes with 4,246 violations and a 47.8 GB peak, and E7
   kept E6's wires with 4,683 and 149 shorts in sign-off's LVS;
