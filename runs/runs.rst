@@ -245,7 +245,27 @@ record beside this table.
      - 0 at global route
      - not routed
      - hold buffers 1,217.9 after the tree (11,937 cells, 5.04%); group clock spread 26.6 ps SS after the balance
+   * - T5
+     - mtu_tile
+     - 918582a
+     - the current tile flow from an empty build on a new machine, placed at six threads (``make tile-views-cts TILE_PLACE_CORES=6``); routed for R6's final views (``tile_route.rst``)
+     - see ``tile_route.rst``
+     - see ``tile_route.rst``
+     - see ``tile_route.rst``
+     - 0
+     - 24,753 and 3,361 violations after the first two passes, as T4
+     - see ``tile_route.rst``
+   * - R6
+     - mtu_top
+     - 9db8160
+     - the one flow with the test-mode hold sessions at a 60 ps protect margin, ``HB1xp67`` at most, and M5 clock wires (flow of commit 7ad54ae), with T5's tree views; to global route with its sessions
+     - +91.0 after placement (ideal clocks); +3.4 after the tree; -5.5 at the end of global route
+     - -23.1 at global route
+     - after the tree -50.8 (slow), -43.9 (fast), on scan inputs the flow's constraints time; at global route +18.2 (slow), +10.0 (fast), ``shift`` +18.4, ``capture`` +18.2 / +9.1
+     - 0 at global route
+     - not routed
+     - hold buffers 1,632.7 at global route (16,255 cells, 6.61%); group spread 30.5 ps SS
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4 and R5).
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6).

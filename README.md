@@ -21,8 +21,10 @@ check in every mode and corner, but it came from six ECO rounds stacked on
 run R2's route, which the flow no longer has, and its RTL predates the
 changes of the specification's RTL freeze section. The current RTL (commit
 9db8160, whose handshake port flops are cleared asynchronously as a reset
-pin falls) has been taken through the one flow to the tree stage in run R6
-(flow of commit 7ad54ae, `runs/top_route.rst`). There the test-mode hold
+pin falls) has been taken through the one flow to global route in run R6
+(flow of commit 7ad54ae, `runs/top_route.rst`): no overflow, setup -5.5 ps
+at SS and hold met in `func`, `shift` and `capture` by the flow's own
+timing, with 16,255 hold buffers. At the tree stage the test-mode hold
 sessions, now estimating clock wires as the tree was built, added 592
 buffers where the first try had added 24,323. No routed top of the current
 RTL exists, so `make signoff` does not give SIGNOFF PASS at the top.
@@ -36,9 +38,9 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
-| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS) | E7 |
+| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL at global route -5.5 ps by the flow's constraints | E7; R6 |
 | hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF) | E7 |
-| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 26.6 ps SS, 18.3 ps FF after the balance (41.7 ps SS estimated afresh) | E7; R5 |
+| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 30.5 ps SS, 22.8 ps FF after the balance, estimated afresh (R5: 41.7 ps SS) | E7; R6 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
@@ -46,7 +48,7 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4 / E7 |
-| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top after the tree 5.04% with the delay cells (R3 6.91% of the same measure) | T4 / E7; R5 |
+| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.61% by the flow's own count (R5 after the tree 5.04%) | T4 / E7; R6 |
 | static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4 |
 | static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
 | static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
@@ -80,7 +82,7 @@ only on a final database.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top on the current RTL and flow, which has not been routed (run R6
-  reaches the tree stage, R5 reached global route on the RTL before);
+  reaches global route; its detailed route and ECO stage have not run);
 - the top's detailed route, which has never run to the end: R3 stopped, as
   set, after two passes with 4,246 violations and a 47.8 GB peak, and E7
   kept E6's wires with 4,683 and 149 shorts in sign-off's LVS;
@@ -98,7 +100,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 
 `make signoff` cannot finish in six hours on this machine. Measured stage
 times: the tile's detailed route 4 h 05 min at eight threads (T4); the top
-from synthesis to global route about 2 h 30 min (R5); the top's detailed
+from synthesis to the end of the global route stage about 3 hours (R6:
+floorplan and placement 52 min, the tree stage 42 min with its test sessions,
+global route 34 min and its sessions 54 min); the top's detailed
 route 3 h 05 min for its first two passes at twelve threads (R3), an
 estimated 5 hours to the end; a whole sign-off run of the top 5.6 hours
 without its clock check (R2), which alone does not end in a session. The
