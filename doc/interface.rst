@@ -346,10 +346,11 @@ through the reset synchronizer, so they are low at every clock edge while
 the pin is low and no port takes a transfer while the logic behind it is in
 reset. As with any asynchronous reset, an edge that comes within the clear
 path's own delay after the fall (pin, synchronizer, port flop, output) can
-still see the old value. On the channels the logic behind the port takes its
-reset one edge after that, so such a transfer counts as one taken before the
-reset and is abandoned with the job. On the AHB-Lite slave the registers can
-take their reset at that same edge, so an access taken there may be lost.
+still see the old value. The channels' logic takes its reset only at the
+second ``core_clk`` edge after the fall, so such a transfer is taken by
+running logic and abandoned with the job. The AHB-Lite registers take their
+reset at the first ``fabric_clk`` edge after the fall, so an access taken at
+that edge may be lost.
 
 While ``core_rst_n`` is low, ``rd_req_valid``, ``rd_ret_ready`` and
 ``wr_valid`` are low. A request or write that was not accepted is
@@ -401,9 +402,10 @@ taken cleared or mixed. A reset that meets a transfer has these outcomes:
 
 A job's outcome reaches the fabric domain at most three ``core_clk`` and
 four ``fabric_clk`` cycles after its last write is accepted: the drain
-reports the tile complete, the job control raises its request two cycles
-later, and the request passes the fabric side's two-flop synchronizer. A
-core reset before then can still give ``ABORTED``.
+reports the tile complete at the next ``core_clk`` edge, the job control
+raises its request two edges later, and the request passes the fabric
+side's two-flop synchronizer, which can take one cycle more, into
+``EVENTS``. A core reset before then can still give ``ABORTED``.
 
 When the acknowledgement and the core's reset reach the fabric domain in the
 same cycle, the descriptor stays queued. When an outcome and the core's
