@@ -167,3 +167,23 @@ equal to T4's (``runs/signoff.csv``)::
     figures: setup_slack_ns=0.081761 hold_slack_ns=0.007029 power_mw=20.54
              cell_area_um2=9389.8 wire_length_um=3.4318e+05
     SIGNOFF PASS mtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Run T5: the tile rebuilt for R6
+-------------------------------
+
+Run T5 rebuilt the tile on a new machine from an empty ``build/`` with the
+current flow and the tile's RTL of commit 918582a, placed at six threads
+(``make tile-views-cts TILE_PLACE_CORES=6``); its tree-stage views served
+R6. An edit to the shared ``scan_replace.tcl`` then made the date-based
+rules redo the tile from its floorplan, although the tile has no flop that
+the edit concerns. That rebuild was stopped in global placement and the
+stage results were dated again in order, so that detailed routing started
+from T5's own tree (``make signoff-tile``).
+
+Its router passes repeat T4's and R2's exactly so far, so placement at six
+threads gave the same tile as at four: 24,753 violations after the first
+pass (57 min at eight threads, 19.2 GB peak, beside R6's stages), 3,361
+after the second (69 min) and 2,526 after the third. The route was stopped
+in its fourth pass to land this record, so T5 has no final database, no
+final views and no sign-off run, and the floorplan check has not run on a
+final tile database.
