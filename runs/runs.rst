@@ -248,12 +248,12 @@ record beside this table.
    * - T5
      - mtu_tile
      - 918582a
-     - the current tile flow from an empty build on a new machine, placed at six threads (``make tile-views-cts TILE_PLACE_CORES=6``), its tree views for R6; detailed route stopped in its fourth pass (``tile_route.rst``)
+     - the current tile flow from an empty build on a new machine, placed at six threads (``make tile-views-cts TILE_PLACE_CORES=6``), its tree views for R6; detailed route stopped in its seventh pass (``tile_route.rst``)
      - not reported
      - not reported
      - not reported
      - 0
-     - 24,753, 3,361 and 2,526 violations after the first three passes, as T4
+     - 24,753, 3,361, 2,526, 40, 9 and 9 violations after the first six passes, as T4
      - not reported
    * - R6
      - mtu_top

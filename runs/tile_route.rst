@@ -183,7 +183,7 @@ from T5's own tree (``make signoff-tile``).
 Its router passes repeat T4's and R2's exactly so far, so placement at six
 threads gave the same tile as at four: 24,753 violations after the first
 pass (57 min at eight threads, 19.2 GB peak, beside R6's stages), 3,361
-after the second (69 min) and 2,526 after the third. The route was stopped
-in its fourth pass to land this record, so T5 has no final database, no
-final views and no sign-off run, and the floorplan check has not run on a
-final tile database.
+after the second (69 min), then 2,526, 40, 9 and 9. The route was stopped
+in its seventh pass (T4's went to 0 there) to land this record, so T5 has
+no final database, no final views and no sign-off run, and the floorplan
+check has not run on a final tile database.

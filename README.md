@@ -85,8 +85,8 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   reaches global route; its detailed route and ECO stage have not run);
 - the floorplan check on the final databases, which `make signoff` now
   runs but which has not run on either level's final database: T5, the
-  tile rebuilt for R6, was stopped in its detailed route's fourth pass
-  (every pass so far equal to T4's);
+  tile rebuilt for R6, was stopped in its detailed route's seventh pass
+  (its six passes before equal to T4's);
 - the top's detailed route, which has never run to the end: R3 stopped, as
   set, after two passes with 4,246 violations and a 47.8 GB peak, and E7
   kept E6's wires with 4,683 and 149 shorts in sign-off's LVS;
