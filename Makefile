@@ -10,14 +10,14 @@ CI_OUT ?= build/ci
 include flow/mtu_tile/flow.mk
 -include flow/mtu_top/flow.mk
 
-.PHONY: ci lock model-test reset-xcheck bench bench-tile bench-top early-tile early-top floorplan-check \
+.PHONY: ci lock model-test reset-xcheck gds-dates-test bench bench-tile bench-top early-tile early-top floorplan-check \
 	signoff signoff-tile signoff-top checks checks-tile checks-top ir-maps
 
 # Continuous integration: lock, sources, benches and mutants, tile placement,
 # early checks. The tile is placed once, before anything that reads it, because
 # two flows in one work area overwrite each other's files.
 ci:
-	$(MAKE) lock model-test reset-xcheck
+	$(MAKE) lock model-test reset-xcheck gds-dates-test
 	$(MAKE) -j 3 bench-tile bench-top tile-place SIGNOFF_CORES=5 TILE_PLACE_CORES=6
 	$(MAKE) -j 3 early-tile floorplan-check early-top
 
@@ -26,6 +26,10 @@ lock:
 
 model-test:
 	python3 model/mtu_model.py --self-test
+
+# The GDS date setter that the final stages of both levels run
+gds-dates-test:
+	python3 scripts/gds_dates.py --self-test
 
 # Four-state simulation of the top's RTL through both resets
 reset-xcheck:

@@ -45,9 +45,10 @@ TILE_PLACE_CORES ?= 4
 tile-place: tile-floorplan
 	$(TILE_MAKE) NUM_CORES=$(TILE_PLACE_CORES) place
 
-# Clock tree, routing and the final database with GDS. Routing runs at eight
-# threads, a fixed count, so that a rebuild repeats the same wires.
-TILE_ROUTE_CORES := 8
+# Clock tree, routing and the final database with GDS. Routing runs at
+# fourteen threads, a fixed count, so that a rebuild repeats the same wires;
+# it takes the machine's cores but one, so nothing else large runs beside it.
+TILE_ROUTE_CORES := 14
 
 tile-cts: tile-place
 	$(TILE_MAKE) cts
@@ -55,8 +56,12 @@ tile-cts: tile-place
 tile-route: tile-cts
 	$(TILE_MAKE) NUM_CORES=$(TILE_ROUTE_CORES) route
 
+# The stock rules merge the GDS again at each call, with the time of the
+# merge in it; the dates are set to a fixed one, so that the GDS that the
+# top reads is the one that the tile's sign-off run read.
 tile-final: tile-route
 	$(TILE_MAKE) NUM_CORES=$(TILE_ROUTE_CORES) finish
+	python3 $(TILE_ROOT)/scripts/gds_dates.py $(TILE_RESULTS)/6_final.gds
 
 # Views for the top
 # LEF, and Liberty at each corner from a session of its own, written from the

@@ -100,24 +100,21 @@ top-place: top-floorplan
 # line: first the views of the tile's clock tree, then its final views with
 # mtu_tile.gds for the merge. The tree and its repair run on four threads,
 # global routing and the final stage on eight, and detailed routing on
-# twelve, each count fixed so that a rebuild repeats the same wires.
+# fourteen, each count fixed so that a rebuild repeats the same wires.
 # Detailed routing took about 41 GB in its first pass at eight threads and
 # about the same at twelve (run R1), so nothing else of that size may run
 # beside it: with the tile's detailed routing (18 GB) at the same time, run
 # R2 went into swap and both slowed to a crawl.
-# Detailed routing stops after pass TOP_DRT_END_ITER, counted from zero:
-# with 1, run R2's router ran two passes. The first took 88 minutes at
-# twelve threads after 15 to 20 minutes of pin access and left 42,020
-# violations, the second 75 minutes and 4,246. The top's routed database
-# keeps the violations of its last pass for now, and sign-off's DRC lists
-# them. The
-# default of 64 passes routes it clean, at a cost of many hours that has
-# not been measured.
+# Detailed routing runs until no violation is left, or for at most
+# TOP_DRT_END_ITER passes. Runs R2 and R3 stopped after two passes, as
+# then set: the first took 88 minutes at twelve threads after 15 to 20
+# minutes of pin access and left 42,020 violations, the second 75 minutes
+# and 4,246.
 MTU_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
 TOP_CTS_CORES := 4
 TOP_ROUTE_CORES := 8
-TOP_DRT_CORES := 12
-TOP_DRT_END_ITER := 1
+TOP_DRT_CORES := 14
+TOP_DRT_END_ITER := 64
 TOP_STAGE_MAKE = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) \
 	MTU_TILE_VIEWS=$(abspath $(MTU_TILE_VIEWS)) DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -191,6 +188,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_1_fill.odb $(TOP_FLOW)/pre_final_re
   $(TOP_FLOW)/post_final_report.tcl
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-6_final.sdc do-6_report
 	$(TOP_STAGE_MAKE) NUM_CORES=$(TOP_ROUTE_CORES) do-gds
+	python3 $(TOP_ROOT)/scripts/gds_dates.py $@
 
 top-final: top-route
 	$(MAKE) --no-print-directory -f $(TOP_FLOW)/flow.mk $(TOP_RESULTS)/6_final.gds
