@@ -255,6 +255,16 @@ record beside this table.
      - 0
      - 24,753, 3,361, 2,526, 40, 9 and 9 violations after the first six passes, as T4
      - not reported
+   * - T6
+     - mtu_tile
+     - 918582a
+     - T5's global route to GDS, detailed route at fourteen threads, sign-off (SIGNOFF PASS, figures equal to T4's); floorplan check 28 of 28 on the final database (``tile_route.rst``)
+     - +81.8 (sign-off, every mode and corner)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (24,753, 3,361, 2,526, 40, 9, 9 and 0 violations, as T4)
+     - 9,390
    * - R6
      - mtu_top
      - 9db8160
@@ -267,5 +277,5 @@ record beside this table.
      - hold buffers 1,632.7 at global route (16,255 cells, 6.61%); group spread 30.5 ps SS
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
-``top_place.rst`` (P1), ``tile_route.rst`` (T4), ``top_cts.rst`` (C1),
+``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),
 ``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6).

@@ -187,3 +187,37 @@ after the second (69 min), then 2,526, 40, 9 and 9. The route was stopped
 in its seventh pass (T4's went to 0 there) to land this record, so T5 has
 no final database, no final views and no sign-off run, and the floorplan
 check has not run on a final tile database.
+
+Run T6: T5 routed to the end, and signed off
+-------------------------------------------
+
+Run T6 routed T5's saved global route again, with the detailed route at
+fourteen threads, now the flow's fixed count (``make signoff-tile``). The
+router's passes left 24,753, 3,361, 2,526, 40, 9, 9 and 0 violations,
+T4's sequence, in 2 h 41 min with a peak of 23.1 GB. For 41 minutes of
+its third pass the top's detailed route ran beside it and was then
+paused until it ended, since the two filled the machine's memory
+together. The final report again gave -21.8 ps on the scan_en paths that
+only the flow's SDC times; the final views were written one corner per
+session.
+
+``signoff run signoff/mtu_tile.toml -j 8`` on T6's tile gave SIGNOFF PASS
+in 29 minutes, and its record check found every main figure equal to
+T4's::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: setup_slack_ns=0.081761 hold_slack_ns=0.007029 power_mw=20.54
+             cell_area_um2=9389.8 wire_length_um=3.4318e+05
+    SIGNOFF PASS mtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``check_floorplan.py --level mtu_tile`` on T6's final database
+(``6_final.odb``) passed 28 of 28 items, among them the one that can
+pass only on a final database::
+
+    PASS  keep-outs: M6 bands evenly spaced    15 bands of 29 to 29 tracks, pitch 5.376 um (spread 0.000 um)
+    PASS  pins: leaf_* on the west edge on M4  276 of 276 ports
+    PASS  pins: out_* on the east edge on M4   262 of 262 ports
+    PASS  scan: chain length balance           3710 to 3711 (0.03%) over 4 walked chains
+    PASS  placement: every instance placed     109213 of 109213
+    PASS  placement: supply pins connected     0 VDD or VSS pins off their net
+    28 passed, 0 failed
