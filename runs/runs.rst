@@ -275,6 +275,16 @@ record beside this table.
      - 0 at global route
      - not routed
      - hold buffers 1,632.7 at global route (16,255 cells, 6.61%); group spread 30.5 ps SS
+   * - R6 route
+     - mtu_top
+     - 9db8160
+     - R6's global route routed in detail at fourteen threads (flow of commit a186e9e), five passes to zero violations; ECO stage, final report and sign-off not run here (``top_route.rst``)
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 (35,297, 2,421, 954, 5 and 0 violations)
+     - not reported
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),

@@ -197,7 +197,10 @@ router's passes left 24,753, 3,361, 2,526, 40, 9, 9 and 0 violations,
 T4's sequence, in 2 h 41 min with a peak of 23.1 GB. For 41 minutes of
 its third pass the top's detailed route ran beside it and was then
 paused until it ended, since the two filled the machine's memory
-together. The final report again gave -21.8 ps on the scan_en paths that
+together. The first pass took 35 minutes alone (T5: 57 at eight threads
+beside R6's stages). T4's whole route took 1 h 59 min at eight threads,
+so what fourteen threads gain over eight on this machine has not been
+measured apart from the overlap. The final report again gave -21.8 ps on the scan_en paths that
 only the flow's SDC times; the final views were written one corner per
 session.
 
@@ -209,6 +212,15 @@ T4's::
     figures: setup_slack_ns=0.081761 hold_slack_ns=0.007029 power_mw=20.54
              cell_area_um2=9389.8 wire_length_um=3.4318e+05
     SIGNOFF PASS mtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The stock final rules merge the GDS again at each call, with the time of
+the merge in its date records, so the tile's own checks (``make
+checks-tile``, which passed) left a GDS whose checksum was no longer the
+one that sign-off had read, and the top's levels check would have failed
+on it. With the dates fixed by ``gds_dates.py`` (flow of commit a186e9e),
+two merges gave the same file, and ``signoff run signoff/mtu_tile.toml -j
+4`` was run again on it: SIGNOFF PASS in 46 minutes beside the top's
+route, with the same figures.
 
 ``check_floorplan.py --level mtu_tile`` on T6's final database
 (``6_final.odb``) passed 28 of 28 items, among them the one that can

@@ -14,20 +14,28 @@ The routed top of run E7: the page trackers and fills in the west strip, the
 SRAM columns, the eight tiles, and the drains in the east strip.
 
 **Status.** `mtu_tile` is signed off: `signoff run signoff/mtu_tile.toml`
-gives SIGNOFF PASS on runs T4 and R2 (RTL of commit 918582a, which the
-tile still has). `mtu_top` is not signed off. Its last routed database,
-run E7 (flow of commit 2032668), met setup and hold in sign-off's slack
-check in every mode and corner, but it came from six ECO rounds stacked on
-run R2's route, which the flow no longer has, and its RTL predates the
-changes of the specification's RTL freeze section. The current RTL (commit
-9db8160, whose handshake port flops are cleared asynchronously as a reset
-pin falls) has been taken through the one flow to global route in run R6
-(flow of commit 7ad54ae, `runs/top_route.rst`): no overflow, setup -5.5 ps
-at SS and hold met in `func`, `shift` and `capture` by the flow's own
-timing, with 16,255 hold buffers. At the tree stage the test-mode hold
-sessions, now estimating clock wires as the tree was built, added 592
-buffers where the first try had added 24,323. No routed top of the current
-RTL exists, so `make signoff` does not give SIGNOFF PASS at the top.
+gives SIGNOFF PASS on runs T4, R2 and T6 (RTL of commit 918582a, which the
+tile still has); T6 is the current flow's tile (commit a186e9e), routed to
+zero violations, and `check_floorplan.py` passed all 28 of its items on
+T6's final database. `mtu_top` is not signed off. The current RTL (commit 9db8160, whose
+handshake port flops are cleared asynchronously as a reset pin falls) has
+been taken through the one flow to a detailed route with no violation
+left, for the first time at the top: run R6, global route with the flow
+of commit 7ad54ae (no overflow, setup -5.5 ps at SS and hold met in
+`func`, `shift` and `capture` by the flow's own timing, 16,255 hold
+buffers), then its detailed route with the flow of commit a186e9e (five
+passes, 35,297 to 0 violations, 3 h 29 min, 36.5 GB peak;
+`runs/top_route.rst`). Its ECO stage, final report and GDS, and so its
+timing after extraction, sign-off and the floorplan check on the final
+top, have not run at the commit of these figures, so `make signoff` does not
+give SIGNOFF PASS at the top. The last routed top that sign-off's slack
+check judged, run E7 (flow of commit 2032668), met setup and hold in every
+mode and corner, but it came from six ECO rounds stacked on run R2's route
+(`flow/archive/e7/`), and its RTL predates the changes of the
+specification's RTL freeze section.
+
+Figures in this file come from the runs named beside them; the newest are
+those of runs T6 and R6 at commit a186e9e.
 
 ## Targets and results
 
@@ -36,8 +44,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 
 | target (Hexham-MTU requirements, Targets) | limit | measured | run |
 |---|---|---|---|
-| core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2 |
-| hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2 |
+| core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6 |
+| hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6 |
 | core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL at global route -5.5 ps by the flow's constraints | E7; R6 |
 | hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF) | E7 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 30.5 ps SS, 22.8 ps FF after the balance, estimated afresh (R5: 41.7 ps SS) | E7; R6 |
@@ -47,15 +55,15 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | coverage, lines and branches, both levels | 90% | 100% (three reasoned exclusions at the top) | `signoff` coverage |
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
-| SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4 / E7 |
-| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.61% by the flow's own count (R5 after the tree 5.04%) | T4 / E7; R6 |
-| static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4 |
+| SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4, T6 / E7 |
+| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.61% by the flow's own count (R5 after the tree 5.04%) | T4, T6 / E7; R6 |
+| static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4, T6 |
 | static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
 | static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
 | scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%), all 32 flushed | E7 |
 | planned size, tile | 50,000 cells | 46,570 routed | T4 |
 | planned size, top's own logic | 200,000 cells | 101,722 with tiles and SRAMs | C2 |
-| router violations, top | none | 4,246 after two passes (R3), 4,683 (E7) | R3, E7 |
+| router violations, top | none | 0 after five passes of the flow's detailed route; not yet through the ECO stage or sign-off's routing check | R6 |
 
 ## What is closed and what is open
 
@@ -73,24 +81,22 @@ self-test that shows it failing on a bad input (`check_chains.py`,
 `scan_flush.py`, `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
 `make signoff` runs `check_floorplan.py` on both final databases, which
 covers the top's floorplan targets that sign-off does not measure
-(channels between tiles, pin edges, M8 and M9 for power only). On R6's
+(channels between tiles, pin edges, M8 and M9 for power only). On T6's
+final tile database its tile level passed 28 of 28 items. On R6's
 placement its top level passed 62 of 63 items. The miss was 306 supply
 pins of placement's wire buffers, and after the tree 26,842 pins of the
 buffers added since placement: the flow joins them to the supply nets only
 in its ECO route and final report (`global_connect`), so the item can pass
-only on a final database.
+only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top on the current RTL and flow, which has not been routed (run R6
-  reaches global route; its detailed route and ECO stage have not run);
-- the floorplan check on the final databases, which `make signoff` now
-  runs but which has not run on either level's final database: T5, the
-  tile rebuilt for R6, was stopped in its detailed route's seventh pass
-  (its six passes before equal to T4's);
-- the top's detailed route, which has never run to the end: R3 stopped, as
-  set, after two passes with 4,246 violations and a 47.8 GB peak, and E7
-  kept E6's wires with 4,683 and 149 shorts in sign-off's LVS;
-- sign-off's drc and routing checks on any top since R2;
+- the top on the current RTL and flow past its detailed route: R6's ECO
+  stage, final report, GDS and sign-off run have not run;
+- the floorplan check on the top's final database, which `make signoff`
+  runs, and which has not run since no final top of the current flow
+  exists (the tile's level passed on T6's final database);
+- sign-off's drc, routing and lvs checks on any top since R2 and E7 (R6's
+  route left the router no violation, which sign-off has not yet judged);
 - sign-off's clock check, which cannot finish on the top within a working
   session (on E7 its first of nine audit sessions alone took 2 h 35 min):
   its row starts with `tool:`, and `check_clocks.tcl` stands in for it only
@@ -103,12 +109,14 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   can show.
 
 `make signoff` cannot finish in six hours on this machine. Measured stage
-times: the tile's detailed route 4 h 05 min at eight threads (T4); the top
+times: the tile's detailed route 1 h 59 min at eight threads (T4) and
+2 h 41 min at fourteen, 41 minutes of it beside the top's route (T6); the
+tile's whole sign-off run 29 minutes at eight jobs (T6); the top
 from synthesis to the end of the global route stage about 3 hours (R6:
 floorplan and placement 52 min, the tree stage 42 min with its test sessions,
 global route 34 min and its sessions 54 min); the top's detailed
-route 3 h 05 min for its first two passes at twelve threads (R3), an
-estimated 5 hours to the end; a whole sign-off run of the top 5.6 hours
+route 3 h 29 min to zero violations at fourteen threads, 28 minutes of it
+paused (R6); a whole sign-off run of the top 5.6 hours
 without its clock check (R2), which alone does not end in a session. The
 two detailed routes take 20 and up to 48 GB, so they cannot run side by
 side, and the routers and the top's sign-off set the time.
@@ -151,7 +159,8 @@ files by the make targets above.
 | `tests/cases/` | case files generated by the model |
 | `constraints/` | SDC per level and mode |
 | `flow/` | ORFS configuration, floorplan, power grid, hooks and the ECO stage |
-| `scripts/` | the project's own checks and pictures |
+| `flow/archive/e7/` | the ECO scripts and make rules from which run E7's top was made; they run only at commit 2032668, and nothing builds or runs them here |
+| `scripts/` | the project's own checks and pictures, and `gds_dates.py`, which gives the final GDS of each level fixed dates |
 | `signoff/` | `signoff` configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
 | `doc/` | specification, interface, integration notes, design review record, scan chains |
