@@ -46,8 +46,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6 |
-| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL at global route -5.5 ps by the flow's constraints | E7; R6 |
-| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF) | E7 |
+| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints: -5.5 ps at global route, -17.2 ps on the routed top's extraction before the ECO stage | E7; R6 |
+| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL on the routed top's extraction before the ECO stage, by the flow's constraints: -38.6 ps SS, -37.7 ps FF in `func` | E7; R6 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 30.5 ps SS, 22.8 ps FF after the balance, estimated afresh (R5: 41.7 ps SS) | E7; R6 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
