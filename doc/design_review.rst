@@ -324,3 +324,18 @@ Closure of the top
        specification, sections Resets and RTL freeze).
      - ``top:reset_entry``, run with ``top:reset_sweep``, which fails on
        the RTL before the change
+
+   * - CL-12
+     - Holding ``ahb_hreadyout`` low in a fabric reset stretches only the
+       slave's own data phase. An AHB-Lite multiplexor hands the slave an
+       address phase in reset whenever another slave owned the previous
+       data phase, and a data phase open when ``fabric_rst_n`` falls waits
+       through the reset. In both cases the registers had dropped the
+       transfer, and the data phase ended with OKAY after the reset (a write
+       to ``IRQ_ENABLE`` read back 0, ID read 0).
+     - high
+     - The slave ends every data phase that is open at an edge in reset with
+       the two-cycle ERROR response and performs nothing (Hexham-MTU
+       interface, sections AHB-Lite slave and Resets).
+     - ``top:reset_error_mux`` and ``top:reset_error_single``, which fail on
+       the RTL before the change

@@ -309,10 +309,17 @@ return for 512 ``core_clk`` cycles, and takes no descriptor and issues no
 request in that window.
 
 While ``fabric_rst_n`` is low, and until the third ``fabric_clk`` rising
-edge after it rises, ``ahb_hreadyout`` is low, so the bus must route it into
-``ahb_hready``. An access that meets the reset then waits on the bus and is
-taken after it. The outcome of a reset that meets a descriptor or outcome
-transfer is given in the Hexham-MTU interface, section Resets.
+edge after it rises, ``ahb_hreadyout`` is low except in the second cycle of
+an ERROR response. The slave keeps no access across a fabric reset. An
+access whose data phase is open at an edge in reset ends with the two-cycle
+ERROR response and is not performed, whether the reset met its data phase
+or the bus's multiplexor handed over its address phase in reset, so the
+host's driver must treat an ERROR from the slave as an access to repeat
+after the reset. On a bus with this slave alone, ``ahb_hready`` must be
+``ahb_hreadyout``. ``ahb_hreadyout`` and ``ahb_hresp`` are not defined in
+the first three ``fabric_clk`` edges of the reset at power-up. The outcome
+of a reset that meets a descriptor or outcome transfer is given in the
+Hexham-MTU interface, section Resets.
 
 In test mode the synchronizers are bypassed and the reset ports drive the
 resets directly. The tester must change them only while the scan clocks

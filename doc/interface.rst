@@ -200,11 +200,11 @@ back. Up to two completed beats wait behind the one on the port.
 AHB-Lite slave
 --------------
 
-The slave adds no wait states and ``ahb_hresp`` is always OKAY.
-``ahb_hreadyout`` is low while the fabric domain is in reset, including the
-cycles in which the reset synchronizer releases, and high otherwise, so an
-access presented across a fabric reset is held on the bus until the slave
-can take it (section Resets). A transfer is taken when ``ahb_hsel``,
+Out of reset the slave adds no wait states and ends every transfer with
+OKAY. While the fabric domain is in reset its registers take no transfer,
+so a data phase of the slave that is open at a ``fabric_clk`` edge in reset
+ends with the two-cycle ERROR response and nothing is written (section
+Resets). A transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high in its address phase. Only
 word accesses (``ahb_hsize`` = 2) are defined; other sizes are treated as
 word accesses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. The register
@@ -343,14 +343,12 @@ minimum length of each and its effect when it is asserted alone.
 The flops that drive ``rd_req_valid``, ``rd_ret_ready``, ``wr_valid`` and
 ``ahb_hreadyout`` are cleared asynchronously as their reset pin falls,
 through the reset synchronizer, so they are low at every clock edge while
-the pin is low and no port takes a transfer while the logic behind it is in
-reset. As with any asynchronous reset, an edge that comes within the clear
-path's own delay after the fall (pin, synchronizer, port flop, output) can
-still see the old value. The channels' logic takes its reset only at the
-second ``core_clk`` edge after the fall, so such a transfer is taken by
-running logic and abandoned with the job. The AHB-Lite registers take their
-reset at the first ``fabric_clk`` edge after the fall, so an access taken at
-that edge may be lost.
+the pin is low, and no channel takes a transfer while the logic behind it is
+in reset. As with any asynchronous reset, an edge that comes within the
+clear path's own delay after the fall (pin, synchronizer, port flop,
+output) can still see the old value. The channels' logic takes its reset
+only at the second ``core_clk`` edge after the fall, so such a transfer is
+taken by running logic and abandoned with the job.
 
 While ``core_rst_n`` is low, ``rd_req_valid``, ``rd_ret_ready`` and
 ``wr_valid`` are low. A request or write that was not accepted is
@@ -362,11 +360,43 @@ that is accepted and dropped, because returns of the aborted job may still
 be in flight, and no descriptor is taken and no request is issued in that
 window. After it, a queued descriptor starts as usual.
 
-While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is low and the slave takes
-no transfer. An access whose address phase meets the first ``fabric_clk``
-edge after the fall waits on the bus and is taken after the reset.
-``ahb_hreadyout`` changes to 1 at the third ``fabric_clk`` rising edge after
-``fabric_rst_n`` rises, so an access is first taken at the fourth.
+The fabric domain is in reset from the fall of ``fabric_rst_n`` up to and
+including the second ``fabric_clk`` rising edge after it rises. Its
+registers take their reset at every edge in that time and drop any transfer,
+so the slave ends each of its data phases that is open at such an edge with
+the ERROR response. That covers two cases:
+
+* a data phase that the reset meets. Its address phase was taken before the
+  fall, ``ahb_hreadyout`` goes low as the pin falls, and the data phase does
+  not end at the first edge after the fall;
+* an address phase that the bus hands over while the domain is in reset.
+  Under an AHB-Lite multiplexor the slave's ``ahb_hready`` follows its
+  ``ahb_hreadyout`` only while it owns the data phase, so a transfer can be
+  taken in reset whenever the bus was idle or another slave owned the
+  previous data phase.
+
+The response starts at the first edge in reset at which the data phase is
+open. In the first cycle ``ahb_hresp`` is 1 and ``ahb_hreadyout`` is 0, in
+the second both are 1, and the data phase ends at the edge after the
+second. A write that ends with ERROR changes no register, and the read data
+of a read that ends with ERROR is not defined. A fall of ``fabric_rst_n``
+within the synchronizer's own delay before an edge can start the response
+one cycle later. No transfer ends with OKAY after the reset dropped it, and
+a reset with no open data phase gives no response at all.
+
+Outside an ERROR response ``ahb_hresp`` is 0, and ``ahb_hreadyout`` is low in
+reset and changes to 1 at the third ``fabric_clk`` rising edge after
+``fabric_rst_n`` rises. An address phase taken at that edge or later is a
+normal transfer. On a bus with this slave alone, where ``ahb_hready`` is
+``ahb_hreadyout``, the first transfer is taken at the fourth edge, and a
+master that presents an access in reset sees it end with ERROR after two
+cycles.
+
+The four flops of the error response have no reset, because the data phase
+that the reset meets must survive the reset's first edge. At power-up they
+settle in the first three ``fabric_clk`` edges of the reset, so
+``ahb_hreadyout`` and ``ahb_hresp`` are not defined until the fourth edge.
+A master must present no transfer to the slave in that time.
 
 Outcomes at the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -396,6 +396,22 @@ core cycles), which is about 12 core cycles; we ask for 32, and in fabric
 cycles for 16. The fabric reset is sized the same way against the core's
 acknowledge.
 
+Holding ``ahb_hreadyout`` low cannot keep an AHB-Lite bus from handing the
+slave an address phase in reset, because the bus's multiplexor returns the
+slave's ``ahb_hreadyout`` only while the slave owns the data phase. The
+slave therefore answers every data phase that is open at an edge in reset
+with the ERROR response. ``data_phase`` follows the bus at every edge where
+``ahb_hready`` is high, ``error_first`` is set at an edge in reset while a
+transfer is taken or ``data_phase`` is set, and ``error_second`` follows it,
+so ``ahb_hresp`` is their OR and ``ahb_hreadyout`` the port flop's output
+ORed with ``error_second``. The four flops have no reset, since a reset that
+cleared ``data_phase`` at the first edge of the reset would lose the data
+phase that the reset meets. ``data_phase`` is cleared from the second edge
+of a reset instead, judged by ``rst_seen_n``, the synchronizer's output at
+the edge before. When the fall comes so close to an edge that
+``error_first`` misses it there, ``data_phase`` is still set at the next
+edge and the response starts one cycle later.
+
 Clocks and modes
 ----------------
 
@@ -609,3 +625,10 @@ Changes after the freeze:
        channel completed handshakes at the first two ``core_clk`` edges
        after ``core_rst_n`` fell, because each port flop took its reset at
        the same edge as the logic behind it
+   * - ``mtu_ahb_regs``
+     - a data phase that is open at a ``fabric_clk`` edge in reset ends with
+       the ERROR response (four flops without reset: ``rst_seen_n``,
+       ``data_phase``, ``error_first`` and ``error_second``)
+     - a failing test: an access whose address phase an AHB-Lite
+       multiplexor handed over in reset, or whose data phase the reset met,
+       ended with OKAY after the reset and was not performed

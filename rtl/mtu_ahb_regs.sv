@@ -2,7 +2,9 @@
 //
 // Writes land in the data phase and reads are answered in the data phase
 // from a register loaded at the end of the address phase, with no wait
-// states. SUBMIT copies the staging registers into a two-entry queue whose
+// states. A data phase that a fabric reset meets, and one whose address
+// phase the bus hands over while the domain is in reset, is not performed
+// and ends with the two-cycle ERROR response. SUBMIT copies the staging registers into a two-entry queue whose
 // head (entry 0) is offered to the core by a four-phase request; the head
 // leaves when the acknowledgement arrives, and the job's outcome comes back
 // by a second handshake and is recorded in EVENTS.
@@ -70,6 +72,11 @@ module mtu_ahb_regs (
   localparam int DESC_BITS = 112;
 
   logic                 transfer;
+  logic                 rst_seen_n;
+  logic                 data_phase;
+  logic                 error_first;
+  logic                 error_second;
+  logic                 ready_q;
   logic                 write_valid;
   logic [5:0]           write_offset;
   logic                 write_src_lo;
@@ -346,19 +353,42 @@ module mtu_ahb_regs (
     end
   end
 
-  // Bus held off while the synchronized reset is low, because an access
-  // made then would be lost. The flop is cleared asynchronously, so that
-  // ahb_hreadyout is already low at the first edge after fabric_rst_n falls,
-  // the edge at which the rest of the registers take their reset.
+  // Bus held off while the synchronized reset is low. The flop is cleared
+  // asynchronously, so that ahb_hreadyout is already low at the first edge
+  // after fabric_rst_n falls, the edge at which the rest of the registers
+  // take their reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      ahb_hreadyout <= 1'b1;
+      ready_q <= 1'b1;
     end
   end
 
-  assign ahb_hresp = 1'b0;
+  // Error response
+  // The registers drop a transfer in reset, so a data phase of this slave
+  // that is open at an edge in reset ends with ERROR: ahb_hresp high for two
+  // cycles, ahb_hreadyout low in the first and high in the second. That
+  // covers the data phase that the reset meets (its address phase was taken
+  // before the reset) and any address phase that the bus hands over while
+  // the domain is in reset. The four flops have no reset of their own:
+  // data_phase follows the bus, and is cleared from the second edge of a
+  // reset, after error_first has seen it; rst_seen_n is rst_n at the edge
+  // before, so that a reset that asserts close to an edge cannot clear
+  // data_phase before error_first has taken it.
+  always_ff @(posedge clk) begin
+    rst_seen_n <= rst_n;
+    if (!rst_n && !rst_seen_n) begin
+      data_phase <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase <= transfer;
+    end
+    error_first <= !rst_n && (transfer || data_phase) && !error_first;
+    error_second <= error_first;
+  end
+
+  assign ahb_hreadyout = ready_q | error_second;
+  assign ahb_hresp = error_first | error_second;
 
   // Entry 0 takes the staging registers without a push only as its last
   // descriptor leaves

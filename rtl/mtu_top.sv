@@ -7,7 +7,9 @@
 // synchronized core reset. The flops that drive the channels' handshake
 // ports are also cleared asynchronously by the synchronized core reset
 // itself, and ahb_hreadyout by the synchronized fabric reset, so that no
-// port takes a transfer at an edge while its logic is in reset.
+// channel takes a transfer at an edge while its logic is in reset. The
+// AHB-Lite slave ends a data phase that is open at an edge in reset with
+// the ERROR response.
 
 module mtu_top (
   // Clocks and resets

@@ -655,7 +655,7 @@ def walk_chain(block, in_port, out_port, block_chains, cache):
 
 
 def drives_output_port(inst):
-    """True if the flop's output reaches an output port through buffers and inverters."""
+    """True if the flop's output reaches an output port through combinational cells."""
     if inst is None:
         return False
     term = inst.findITerm("QN")
@@ -670,10 +670,9 @@ def drives_output_port(inst):
             for iterm in net.getITerms():
                 if not iterm.isInputSignal() or iterm.getInst().getMaster().isSequential():
                     continue
-                signals = [other for other in iterm.getInst().getITerms() if other.getSigType() == "SIGNAL"]
-                inputs = [other for other in signals if other.isInputSignal()]
-                outputs = [other for other in signals if other.isOutputSignal()]
-                if len(inputs) == 1 and len(outputs) == 1:
+                outputs = [other for other in iterm.getInst().getITerms()
+                           if other.getSigType() == "SIGNAL" and other.isOutputSignal()]
+                if len(outputs) == 1:
                     following.append(outputs[0].getNet())
         nets = following
     return False

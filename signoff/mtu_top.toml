@@ -62,8 +62,8 @@ reason = "Hexham-MTU interface, section AHB-Lite slave: registers are addressed 
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hresp", "rd_req_addr[0]", "rd_req_addr[1]", "rd_req_addr[2]", "rd_req_addr[3]", "rd_req_addr[4]", "rd_req_addr[5]", "rd_req_addr[40]", "rd_req_addr[41]", "rd_req_addr[42]", "rd_req_addr[43]", "rd_req_addr[44]", "rd_req_addr[45]", "rd_req_addr[80]", "rd_req_addr[81]", "rd_req_addr[82]", "rd_req_addr[83]", "rd_req_addr[84]", "rd_req_addr[85]", "rd_req_addr[120]", "rd_req_addr[121]", "rd_req_addr[122]", "rd_req_addr[123]", "rd_req_addr[124]", "rd_req_addr[125]", "wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]", "wr_addr[5]", "wr_addr[40]", "wr_addr[41]", "wr_addr[42]", "wr_addr[43]", "wr_addr[44]", "wr_addr[45]", "wr_addr[80]", "wr_addr[81]", "wr_addr[82]", "wr_addr[83]", "wr_addr[84]", "wr_addr[85]", "wr_addr[120]", "wr_addr[121]", "wr_addr[122]", "wr_addr[123]", "wr_addr[124]", "wr_addr[125]"]
-reason = "read and write addresses are byte addresses of 64-byte beats, so bits 5:0 of each channel's address are 0, and the slave adds no error response, so ahb_hresp is always OKAY (Hexham-MTU interface, sections Top level ports and AHB-Lite slave)"
+names = ["rd_req_addr[0]", "rd_req_addr[1]", "rd_req_addr[2]", "rd_req_addr[3]", "rd_req_addr[4]", "rd_req_addr[5]", "rd_req_addr[40]", "rd_req_addr[41]", "rd_req_addr[42]", "rd_req_addr[43]", "rd_req_addr[44]", "rd_req_addr[45]", "rd_req_addr[80]", "rd_req_addr[81]", "rd_req_addr[82]", "rd_req_addr[83]", "rd_req_addr[84]", "rd_req_addr[85]", "rd_req_addr[120]", "rd_req_addr[121]", "rd_req_addr[122]", "rd_req_addr[123]", "rd_req_addr[124]", "rd_req_addr[125]", "wr_addr[0]", "wr_addr[1]", "wr_addr[2]", "wr_addr[3]", "wr_addr[4]", "wr_addr[5]", "wr_addr[40]", "wr_addr[41]", "wr_addr[42]", "wr_addr[43]", "wr_addr[44]", "wr_addr[45]", "wr_addr[80]", "wr_addr[81]", "wr_addr[82]", "wr_addr[83]", "wr_addr[84]", "wr_addr[85]", "wr_addr[120]", "wr_addr[121]", "wr_addr[122]", "wr_addr[123]", "wr_addr[124]", "wr_addr[125]"]
+reason = "read and write addresses are byte addresses of 64-byte beats, so bits 5:0 of each channel's address are 0 (Hexham-MTU interface, section Top level ports)"
 
 # Coverage exclusions
 [[coverage.exclude]]

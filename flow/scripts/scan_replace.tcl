@@ -31,7 +31,7 @@ proc scan_port_behind { net } {
 }
 
 proc scan_port_ahead { net } {
-  # Follow a net forward through buffers and inverters to an output port.
+  # Follow a net forward through combinational cells to an output port.
   set nets [list $net]
   for { set depth 0 } { [llength $nets] > 0 && $depth < 8 } { incr depth } {
     set next {}
@@ -53,19 +53,13 @@ proc scan_port_ahead { net } {
         if { [$master isSequential] } {
           continue
         }
-        set inputs 0
         set outputs {}
         foreach other [$inst getITerms] {
-          if { [$other getSigType] ne "SIGNAL" } {
-            continue
-          }
-          if { [$other isInputSignal] } {
-            incr inputs
-          } elseif { [$other isOutputSignal] } {
+          if { [$other getSigType] eq "SIGNAL" && [$other isOutputSignal] } {
             lappend outputs [$other getNet]
           }
         }
-        if { $inputs == 1 && [llength $outputs] == 1 } {
+        if { [llength $outputs] == 1 } {
           lappend next [lindex $outputs 0]
         }
       }
@@ -143,7 +137,7 @@ foreach inst [$block getInsts] {
     incr gates
   } elseif { [regexp {^DFFASRHQNx1_} $name] } {
     # A flop with an asynchronous reset has no scan twin. Only reset
-    # synchronizers, whose reset comes from a port, and the flops that drive
+    # synchronizers, whose reset comes from a port, and the flops behind
     # handshake output ports, which a synchronized reset clears at once, may
     # have one.
     set source [scan_port_behind [[$inst findITerm RESETN] getNet]]
