@@ -78,7 +78,12 @@ module mtu_top_tb;
   logic [31:0]   ahb_hwdata = '0;
   logic          ahb_hready = 1'b1;
   logic          ahb_hreadyout;
-  wire           ahb_hready_bus = ahb_hready & ahb_hreadyout;
+
+  // A single-slave bus returns ahb_hreadyout to the slave's ahb_hready. With bus_mux set, a multiplexor
+  // returns it only while this slave holds the data phase, and 1 otherwise.
+  logic          bus_mux = 1'b0;
+  logic          slave_owns = 1'b0;
+  wire           ahb_hready_bus = ahb_hready & (ahb_hreadyout | (bus_mux & !slave_owns));
   logic          ahb_hresp;
   logic [31:0]   ahb_hrdata;
   logic          ahb_irq;
@@ -710,28 +715,93 @@ module mtu_top_tb;
   // fabric domain tick
   localparam int HISTORY = 8192;
   bit     irq_history[HISTORY];
-  int     fabric_low_edges = 0;
-  bit     fabric_reset_acted = 1'b0;
-  longint fabric_release_cycle = 0;
 
   task automatic fabric_tick();
     fabric_cycle++;
     irq_history[fabric_cycle % HISTORY] = ahb_irq;
-    if (!fabric_rst_n) begin
-      fabric_low_edges++;
-      if (fabric_low_edges >= 2)
-        fabric_reset_acted = 1'b1;
-    end else begin
-      if (fabric_low_edges > 0)
-        fabric_release_cycle = fabric_cycle;
-      fabric_low_edges = 0;
-      if (fabric_reset_acted && fabric_cycle - fabric_release_cycle >= 3 &&
-          (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-        error($sformatf("ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
-    end
-    if (!fabric_rst_n && fabric_low_edges >= 2 && ahb_hreadyout !== 1'b0)
-      error("ahb_hreadyout high during fabric reset");
   endtask
+
+  // AHB-Lite response
+  // Judged at each fabric edge from the values of the cycle that the edge closes. An edge is in reset
+  // while the synchronized reset is low, from the fall of fabric_rst_n to the second edge after its rise.
+  // A data phase of the slave that is open at an edge in reset ends with ERROR: hresp high for two cycles,
+  // hreadyout low in the first and high in the second. Otherwise hresp is low, and hreadyout is low from
+  // the fall to the third edge after the rise.
+  localparam int RESPONSE_FIRST = 1;
+  localparam int RESPONSE_SECOND = 2;
+  longint     fabric_edge = 0;
+  logic [3:0] pin_low_edges = 4'b0;
+  int         powerup_edges = 0;
+  bit         response_judged = 1'b0;
+  int         response_phase = 0;
+  bit         data_open = 1'b0;
+  bit         data_answered = 1'b0;
+  int         error_responses = 0;
+  logic [3:0] bus_trace[HISTORY];
+
+  always @(posedge fabric_clk)
+    if (ahb_hready_bus)
+      slave_owns <= ahb_hsel && ahb_htrans[1];
+
+  function automatic void response_check();
+    bit taken = ahb_hsel === 1'b1 && ahb_hready_bus === 1'b1 && ahb_htrans[1] === 1'b1;
+    bit in_reset;
+    bit ended;
+    logic ready_expected;
+    logic resp_expected;
+    string state;
+
+    pin_low_edges = {pin_low_edges[2:0], !fabric_rst_n};
+    in_reset = |pin_low_edges[2:0];
+    bus_trace[fabric_edge % HISTORY] = {taken, ahb_hready_bus, ahb_hreadyout, ahb_hresp};
+
+    // The response flops have no reset of their own, so after power-up the two outputs are judged only
+    // from the fourth edge of the first reset.
+    if (!response_judged) begin
+      if (pin_low_edges[0])
+        powerup_edges++;
+      if (powerup_edges < 5) begin
+        data_open = taken;
+        response_phase = 0;
+        return;
+      end
+      response_judged = 1'b1;
+    end
+
+    ended = data_open && ahb_hreadyout === 1'b1;
+    case (response_phase)
+      RESPONSE_FIRST: begin
+        ready_expected = 1'b0;
+        resp_expected = 1'b1;
+        state = "the first ERROR cycle";
+      end
+      RESPONSE_SECOND: begin
+        ready_expected = 1'b1;
+        resp_expected = 1'b1;
+        state = "the second ERROR cycle";
+      end
+      default: begin
+        ready_expected = !(|pin_low_edges);
+        resp_expected = 1'b0;
+        state = !ready_expected ? "fabric reset, no ERROR due" : data_open ? "a data phase" : "an idle cycle";
+      end
+    endcase
+    if (ahb_hreadyout !== ready_expected || ahb_hresp !== resp_expected)
+      error($sformatf("ahb_hreadyout %b ahb_hresp %b before fabric edge %0d, expected %b %b in %s", ahb_hreadyout,
+                      ahb_hresp, fabric_edge, ready_expected, resp_expected, state));
+    if (response_phase == RESPONSE_SECOND && ended)
+      error_responses++;
+
+    // A data phase is owed one ERROR, so a missing one is flagged once and not expected again.
+    if (response_phase == RESPONSE_FIRST)
+      response_phase = RESPONSE_SECOND;
+    else if (in_reset && (taken || (data_open && !ended && !data_answered)))
+      response_phase = RESPONSE_FIRST;
+    else
+      response_phase = 0;
+    data_open = taken || (data_open && !ended);
+    data_answered = (data_answered && data_open && !taken) || response_phase == RESPONSE_FIRST;
+  endfunction
 
   function automatic bit irq_at(longint cycle);
     return irq_history[cycle % HISTORY];
@@ -755,6 +825,8 @@ module mtu_top_tb;
   logic [31:0] seq_address[SEQ_MAX];
   logic [31:0] seq_wdata[SEQ_MAX];
   logic [31:0] seq_rdata[SEQ_MAX];
+  bit          seq_error[SEQ_MAX];
+  longint      seq_taken[SEQ_MAX];
   longint      seq_end[SEQ_MAX];
 
   function automatic void seq_clear();
@@ -778,7 +850,9 @@ module mtu_top_tb;
   endtask
 
   // Called at a fabric edge plus 0.25 ns; returns at the same point of the cycle after the last data phase.
-  // A phase is repeated while the slave holds the bus with ahb_hreadyout low, as a single-slave bus does.
+  // A phase is repeated while the slave holds the bus with ahb_hreadyout low, as a single-slave bus does,
+  // or under the multiplexor while ahb_hready is low. The response is sampled at the edge itself, so that
+  // a reset pin falling late in the cycle is seen as the slave sees it.
   task automatic ahb_run();
     int i = 0;
     bit advance;
@@ -801,13 +875,17 @@ module mtu_top_tb;
       if (i > 0) begin
         if (seq_write[i-1])
           ahb_hwdata = seq_wdata[i-1];
-        seq_end[i-1] = fabric_cycle + 1;
+        seq_end[i-1] = fabric_edge + 1;
       end
-      #1.75;
-      advance = ahb_hreadyout === 1'b1;
-      if (advance && i > 0 && !seq_write[i-1])
-        seq_rdata[i-1] = ahb_hrdata;
+      if (i < seq_length)
+        seq_taken[i] = fabric_edge + 1;
       @(posedge fabric_clk);
+      advance = (bus_mux ? ahb_hready_bus : ahb_hreadyout) === 1'b1;
+      if (advance && i > 0) begin
+        seq_error[i-1] = ahb_hresp !== 1'b0;
+        if (!seq_write[i-1])
+          seq_rdata[i-1] = ahb_hrdata;
+      end
       #0.25;
       if (advance)
         i++;
@@ -1175,6 +1253,7 @@ module mtu_top_tb;
     longint reset_start;
     longint from;
     longint stream_end;
+    longint release_edge;
 
     // reset value of every offset, mapped or not
     seq_clear();
@@ -1344,12 +1423,20 @@ module mtu_top_tb;
     ahb_run();
     fabric_reset_hold();
     fabric_rst_n = 1'b1;
+    release_edge = fabric_edge + 1;
     seq_clear();
     seq_add(1'b1, {24'h0, REG_SRC_LO}, 32'h0BAD_F00D);
     seq_add(1'b0, {24'h0, REG_SRC_LO}, 32'h0);
     for (int offset = 4; offset < 64; offset += 4)
       seq_add(1'b0, 32'(offset), 32'h0);
     ahb_run();
+    if (seq_taken[0] != release_edge + 3)
+      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 4",
+                      seq_taken[0] - release_edge + 1));
+    for (int i = 0; i < seq_length; i++)
+      if (seq_error[i] || seq_taken[i] != seq_taken[0] + i)
+        error($sformatf("transfer %0d after fabric reset: ERROR %b, taken at fabric edge %0d", i, seq_error[i],
+                        seq_taken[i]));
     if (seq_rdata[1] !== 32'h0BAD_F00D)
       error($sformatf("write in the first cycle after fabric reset: SRC_LO reads %08x", seq_rdata[1]));
     for (int i = 2; i < 17; i++) begin
@@ -1602,6 +1689,7 @@ module mtu_top_tb;
     job_entry running = new_job("running", 128, 64, KEYS_RANDOM);
     job_entry lost = new_job("lost", 8, 8, KEYS_RANDOM);
     job_entry after = new_job("after_fabric_reset", 16, 40, KEYS_DUPLICATES);
+    longint release_edge;
     ahb_write(REG_IRQ_ENABLE, 32'h1F);
     submit(running);
     submit(lost);
@@ -1609,12 +1697,19 @@ module mtu_top_tb;
       core_cycles(1);
     fabric_reset_hold();
     fabric_rst_n = 1'b1;
+    release_edge = fabric_edge + 1;
     pending.delete();
     seq_clear();
     seq_add(1'b1, {24'h0, REG_RUN_LENGTH}, 32'h0000_0040);
     for (int offset = 0; offset < 64; offset += 4)
       seq_add(1'b0, 32'(offset), 32'h0);
     ahb_run();
+    if (seq_taken[0] != release_edge + 3)
+      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 4",
+                      seq_taken[0] - release_edge + 1));
+    for (int i = 0; i < seq_length; i++)
+      if (seq_error[i])
+        error($sformatf("transfer %0d after fabric reset ended with ERROR", i));
     for (int i = 1; i < 17; i++) begin
       logic [7:0] offset = seq_address[i][7:0];
       logic [31:0] expected = offset == REG_ID ? ID_VALUE : offset == REG_RUN_LENGTH ? 32'h40 : 32'h0;
@@ -1700,6 +1795,8 @@ module mtu_top_tb;
     ahb_run();
     events = seq_rdata[0];
     done_count = seq_rdata[1];
+    if (seq_error[0] || seq_error[1] || seq_error[2])
+      error($sformatf("%s: ERROR response after the reset", what));
     if (status != 0 || current != null)
       error($sformatf("%s: not idle, STATUS %08x", what, status));
     if (job.completions > 1 || queued.completions > 1)
@@ -1905,7 +2002,7 @@ module mtu_top_tb;
     if (!entry_watch || fabric_rst_n)
       return;
     entry_fabric_edges++;
-    if (ahb_hreadyout !== 1'b0)
+    if (ahb_hreadyout !== 1'b0 && response_phase != RESPONSE_SECOND)
       error($sformatf("fabric_clk edge in fabric reset: ahb_hreadyout %b", ahb_hreadyout));
   endfunction
 
@@ -1921,6 +2018,7 @@ module mtu_top_tb;
                                 input string what);
     bit ready;
     bit released = 1'b0;
+    logic response;
     int taken_edge = 0;
     logic at_edge;
     logic past_edge;
@@ -1963,8 +2061,11 @@ module mtu_top_tb;
         do begin
           @(posedge fabric_clk);
           ready = ahb_hreadyout === 1'b1;
+          response = ahb_hresp;
           rdata = ahb_hrdata;
         end while (!ready);
+        if (response !== 1'b0)
+          error($sformatf("%s: the data phase after the reset ended with hresp %b", what, response));
         #0.25;
       end
       begin
@@ -2095,6 +2196,220 @@ module mtu_top_tb;
     run_one(new_job("after_reset_entry", 16, 16, KEYS_RANDOM));
   endtask
 
+  // AHB transfers that a fabric reset meets
+  bit     reset_released = 1'b0;
+  longint fall_edge;
+  longint rise_edge;
+
+  // Fabric reset from a point of the cycle, held at its minimum length and released at a random point
+  task automatic fabric_pulse(real delay);
+    longint core_start;
+    longint fabric_start;
+    #(delay);
+    fabric_rst_n = 1'b0;
+    fall_edge = fabric_edge + 1;
+    core_start = core_cycle;
+    fabric_start = fabric_cycle;
+    while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
+      core_cycles(1);
+    @(posedge fabric_clk);
+    #(pin_delay(248));
+    fabric_rst_n = 1'b1;
+    rise_edge = fabric_edge + 1;
+    reset_released = 1'b1;
+  endtask
+
+  // nonzero staging registers and IRQ_ENABLE, so that the reset has something to clear
+  task automatic load_registers();
+    seq_clear();
+    for (int i = 0; i < 6; i++)
+      seq_add(1'b1, 32'(4 * i), 32'(rand64()) | 32'h1);
+    seq_add(1'b1, {24'h0, REG_IRQ_ENABLE}, 32'h1B);
+    ahb_align();
+    ahb_run();
+  endtask
+
+  task automatic check_reset_values(logic [31:0] irq_enable, string what);
+    seq_clear();
+    for (int i = 0; i < 6; i++)
+      seq_add(1'b0, 32'(4 * i), 32'h0);
+    seq_add(1'b0, {24'h0, REG_IRQ_ENABLE}, 32'h0);
+    seq_add(1'b0, {24'h0, REG_ID}, 32'h0);
+    ahb_align();
+    ahb_run();
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] expected = i == 6 ? irq_enable : i == 7 ? ID_VALUE : 32'h0;
+      if (seq_rdata[i] !== expected || seq_error[i])
+        error($sformatf("%s: register %02x reads %08x with ERROR %b after the reset, expected %08x", what,
+                        seq_address[i][7:0], seq_rdata[i], seq_error[i], expected));
+    end
+  endtask
+
+  function automatic string response_name(bit error_seen);
+    return error_seen ? "ERROR" : "OKAY";
+  endfunction
+
+  // Transfer i of the last sequence ends with the two-cycle ERROR response, which starts after
+  // wait_cycles cycles of its data phase with hresp low.
+  function automatic void check_error(int i, int wait_cycles, string what);
+    longint first = seq_taken[i] + 1 + longint'(wait_cycles);
+    logic [3:0] sample;
+    if (!seq_error[i] || seq_end[i] != first + 1)
+      error($sformatf("%s: data phase from fabric edge %0d ended at edge %0d with %s, expected ERROR at edge %0d",
+                      what, seq_taken[i], seq_end[i], response_name(seq_error[i]), first + 1));
+    for (longint e = seq_taken[i] + 1; e < first; e++) begin
+      sample = bus_trace[e % HISTORY];
+      if (sample[1:0] !== 2'b00)
+        error($sformatf("%s: hreadyout %b hresp %b before edge %0d, expected a wait state ahead of the ERROR",
+                        what, sample[1], sample[0], e));
+    end
+    sample = bus_trace[first % HISTORY];
+    if (sample[2:0] !== 3'b001)
+      error($sformatf("%s: ahb_hready %b hreadyout %b hresp %b in the first ERROR cycle, expected 0 0 1", what,
+                      sample[2], sample[1], sample[0]));
+    sample = bus_trace[(first + 1) % HISTORY];
+    if (sample[2:0] !== 3'b111)
+      error($sformatf("%s: ahb_hready %b hreadyout %b hresp %b in the second ERROR cycle, expected 1 1 1", what,
+                      sample[2], sample[1], sample[0]));
+  endfunction
+
+  // Under the multiplexor: a write of IRQ_ENABLE or a read of ID, its address phase taken at edge
+  // count from the fall of fabric_rst_n, or from its rise. A pair adds a read of ID right behind it.
+  task automatic mux_case(bit write, bit from_rise, int count, bit pair, string what);
+    longint expected_edge;
+    bit normal = from_rise && count >= 3;
+
+    fabric_stretch = 0.05 * real'(rand_below(50));
+    fabric_cycles(2);
+    load_registers();
+    seq_clear();
+    for (int k = 1; k < count; k++) begin
+      seq_add(1'b0, 32'h0, 32'h0);
+      seq_select[k-1] = 1'b0;
+      seq_trans[k-1] = 2'b00;
+    end
+    seq_add(write, {24'h0, write ? REG_IRQ_ENABLE : REG_ID}, 32'h0000_0004);
+    if (pair)
+      seq_add(1'b0, {24'h0, REG_ID}, 32'h0);
+    reset_released = 1'b0;
+    ahb_align();
+    fork
+      fabric_pulse(pin_delay(224));
+      begin
+        if (from_rise)
+          wait (reset_released);
+        ahb_run();
+      end
+    join
+    fabric_cycles(4);
+
+    expected_edge = (from_rise ? rise_edge : fall_edge) + longint'(count - 1);
+    if (seq_taken[count-1] != expected_edge)
+      error($sformatf("%s: address phase taken at fabric edge %0d, expected %0d", what, seq_taken[count-1],
+                      expected_edge));
+    if (!normal) begin
+      check_error(count - 1, 0, what);
+      if (pair)
+        check_error(count, 0, {what, ", the read behind it"});
+    end else if (seq_error[count-1] || seq_end[count-1] != seq_taken[count-1] + 1) begin
+      error($sformatf("%s: data phase from fabric edge %0d ended at edge %0d with %s, expected OKAY at once", what,
+                      seq_taken[count-1], seq_end[count-1], response_name(seq_error[count-1])));
+    end else if (!write && seq_rdata[count-1] !== ID_VALUE) begin
+      error($sformatf("%s: ID reads %08x", what, seq_rdata[count-1]));
+    end
+    check_reset_values(normal && write ? 32'h0000_0004 : 32'h0, what);
+  endtask
+
+  // Single-slave bus: the address phase is taken at an edge with fabric_rst_n high, and the pin falls
+  // before the next edge. A pair adds a read of ID right behind it, taken as the first ERROR ends.
+  task automatic single_case(bit write, bit pair, string what);
+    fabric_stretch = 0.05 * real'(rand_below(50));
+    fabric_cycles(2);
+    load_registers();
+    seq_clear();
+    seq_add(write, {24'h0, write ? REG_IRQ_ENABLE : REG_ID}, 32'h0000_0004);
+    if (pair)
+      seq_add(1'b0, {24'h0, REG_ID}, 32'h0);
+    reset_released = 1'b0;
+    ahb_align();
+    fork
+      begin
+        @(posedge fabric_clk);
+        fabric_pulse(pin_delay(248));
+      end
+      ahb_run();
+    join
+    fabric_cycles(4);
+
+    if (seq_taken[0] + 1 != fall_edge)
+      error($sformatf("%s: address phase taken at fabric edge %0d, the reset fell before edge %0d", what,
+                      seq_taken[0], fall_edge));
+    check_error(0, 1, what);
+    if (pair) begin
+      if (seq_taken[1] != seq_taken[0] + 3)
+        error($sformatf("%s: the read behind it taken at fabric edge %0d, expected %0d", what, seq_taken[1],
+                        seq_taken[0] + 3));
+      check_error(1, 0, {what, ", the read behind it"});
+    end
+    check_reset_values(32'h0, what);
+  endtask
+
+  function automatic void count_errors(int errors_before, int expected, string name);
+    $display("%s: %0d ERROR responses, %0d expected", name, error_responses - errors_before, expected);
+    if (error_responses - errors_before != expected)
+      error($sformatf("%0d ERROR responses, expected %0d", error_responses - errors_before, expected));
+  endfunction
+
+  task automatic test_reset_error_mux();
+    int errors_before;
+    int expected = 0;
+
+    // nothing written and no ERROR since power-up
+    check_reset_values(32'h0, "after power-up");
+    errors_before = error_responses;
+
+    // multiplexor: edges 1 to 12 after the fall, 1 and 2 after the rise, then the third after the rise
+    bus_mux = 1'b1;
+    for (int k = 0; k < 14; k++) begin
+      bit from_rise = k >= 12;
+      int count = from_rise ? k - 11 : k + 1;
+      string place = $sformatf("edge %0d after the %s of fabric_rst_n", count, from_rise ? "rise" : "fall");
+      mux_case(1'b1, from_rise, count, 1'b0, {"multiplexor, write of IRQ_ENABLE at ", place});
+      mux_case(1'b0, from_rise, count, 1'b0, {"multiplexor, read of ID at ", place});
+      expected += 2;
+    end
+    for (int k = 0; k < 4; k++) begin
+      int count = 1 + rand_below(12);
+      mux_case(1'b1, 1'b0, count, 1'b1,
+               $sformatf("multiplexor, write of IRQ_ENABLE and read of ID at edge %0d after the fall", count));
+      expected += 2;
+    end
+    mux_case(1'b1, 1'b1, 3, 1'b0, "multiplexor, write of IRQ_ENABLE at edge 3 after the rise");
+    mux_case(1'b0, 1'b1, 3, 1'b0, "multiplexor, read of ID at edge 3 after the rise");
+    bus_mux = 1'b0;
+    count_errors(errors_before, expected, "reset_error_mux");
+  endtask
+
+  task automatic test_reset_error_single();
+    int errors_before = error_responses;
+    int expected = 0;
+
+    check_reset_values(32'h0, "before the first reset");
+
+    // fabric_rst_n falls in the data phase
+    for (int k = 0; k < 16; k++) begin
+      string access = k % 2 == 0 ? "write of IRQ_ENABLE" : "read of ID";
+      single_case(k % 2 == 0, 1'b0, $sformatf("single slave, %s %0d with the reset falling in its data phase", access,
+                                           k / 2));
+      expected++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      single_case(1'b1, 1'b1, $sformatf("single slave, write of IRQ_ENABLE and read of ID %0d", k));
+      expected += 2;
+    end
+    count_errors(errors_before, expected, "reset_error_single");
+  endtask
+
   // several tests in one run
   string tests[$];
 
@@ -2117,6 +2432,7 @@ module mtu_top_tb;
     variable_latency = 1'b0;
     ret_ready_strict = 1'b1;
     strict_order = 1'b1;
+    bus_mux = 1'b0;
     done_expected = 0;
     completed_jobs = 0;
     request_total = 0;
@@ -2161,6 +2477,8 @@ module mtu_top_tb;
       "reset_sweep": test_reset_sweep();
       "model_case": test_model_case();
       "reset_entry": test_reset_entry();
+      "reset_error_mux": test_reset_error_mux();
+      "reset_error_single": test_reset_error_single();
       default: error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2243,7 +2561,9 @@ module mtu_top_tb;
       end
       forever begin
         @(posedge fabric_clk);
+        fabric_edge++;
         fabric_edge_check();
+        response_check();
       end
     join_none
 
