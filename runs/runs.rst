@@ -285,6 +285,26 @@ record beside this table.
      - 0
      - 0 (35,297, 2,421, 954, 5 and 0 violations)
      - not reported
+   * - R6 ECO
+     - mtu_top
+     - 9db8160
+     - R6's routed top through the ECO stage's ``func``, ``shift`` and ``capture`` sessions (flow of commit a186e9e); ECO route not finished, no final report or sign-off (``top_route.rst``)
+     - -17.2 before the stage; +11.6 after it (flow's timing, routed parasitics)
+     - not reported
+     - -38.6 (slow), -37.7 (fast) before; ``func`` +9.0 / +5.0, ``shift`` +11.6 / +5.2, ``capture`` +11.6 / +5.0 after
+     - 0
+     - 4,252 and 832 after the ECO route's first two passes
+     - 100 hold buffers added
+   * - R7
+     - mtu_top
+     - 25e8727
+     - the current RTL, with the AHB-Lite error response, from synthesis in the flow of commit 25e8727; stopped in its clock tree stage by the end of the working session
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not reported
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),

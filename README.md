@@ -17,25 +17,31 @@ SRAM columns, the eight tiles, and the drains in the east strip.
 gives SIGNOFF PASS on runs T4, R2 and T6 (RTL of commit 918582a, which the
 tile still has); T6 is the current flow's tile (commit a186e9e), routed to
 zero violations, and `check_floorplan.py` passed all 28 of its items on
-T6's final database. `mtu_top` is not signed off. The current RTL (commit 9db8160, whose
-handshake port flops are cleared asynchronously as a reset pin falls) has
-been taken through the one flow to a detailed route with no violation
-left, for the first time at the top: run R6, global route with the flow
-of commit 7ad54ae (no overflow, setup -5.5 ps at SS and hold met in
+T6's final database. `mtu_top` is not signed off, and no top of the
+current RTL has been laid out. The current RTL (commit 25e8727) ends an
+AHB-Lite data phase that is open at a `fabric_clk` edge in reset with the
+ERROR response; the top's layout starts again from synthesis with it (run
+R7), and only its synthesis, floorplan, placement and clock tree stage had
+started at the commit of these figures. The newest routed top, run R6,
+is of the RTL before that change (commit 9db8160): global route with the
+flow of commit 7ad54ae (no overflow, setup -5.5 ps at SS and hold met in
 `func`, `shift` and `capture` by the flow's own timing, 16,255 hold
-buffers), then its detailed route with the flow of commit a186e9e (five
-passes, 35,297 to 0 violations, 3 h 29 min, 36.5 GB peak;
-`runs/top_route.rst`). Its ECO stage, final report and GDS, and so its
-timing after extraction, sign-off and the floorplan check on the final
-top, have not run at the commit of these figures, so `make signoff` does not
-give SIGNOFF PASS at the top. The last routed top that sign-off's slack
-check judged, run E7 (flow of commit 2032668), met setup and hold in every
-mode and corner, but it came from six ECO rounds stacked on run R2's route
-(`flow/archive/e7/`), and its RTL predates the changes of the
+buffers), detailed route with the flow of commit a186e9e (five passes,
+35,297 to 0 violations, 3 h 29 min, 36.5 GB peak; `runs/top_route.rst`),
+then its ECO stage, which met setup and hold in all three modes at both
+corners by the flow's own timing on the extracted routed top (`func`:
+setup +11.6 ps SS, hold +9.0 ps SS and +5.0 ps FF after one threshold swap
+and 97 hold buffers). Its ECO route, final report and GDS had not finished
+at the commit of these figures, so neither sign-off nor the floorplan
+check has judged a final top of it. The last routed top that sign-off's
+slack check judged, run E7 (flow of commit 2032668), met setup and hold in
+every mode and corner, but it came from six ECO rounds stacked on run R2's
+route (`flow/archive/e7/`), and its RTL predates the changes of the
 specification's RTL freeze section.
 
 Figures in this file come from the runs named beside them; the newest are
-those of runs T6 and R6 at commit a186e9e.
+those of runs T6 and R6 at commit a186e9e, and of the benches at commit
+f05e9ac.
 
 ## Targets and results
 
@@ -69,9 +75,11 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 
 Closed: the specification, interface and design review record (`doc/`); the
 RTL of both levels, with the changes after freeze that the specification
-lists (the drain's beat queue, and the handshake port flops that no longer
+lists (the drain's beat queue; the handshake port flops that no longer
 take a transfer at an edge while a reset pin is low, covered by
-`top:reset_entry`); the reference model; both testbenches with coverage and
+`top:reset_entry`; and the AHB-Lite slave's ERROR response to a data phase
+open at an edge in a fabric reset, covered by `top:reset_error_mux` and
+`top:reset_error_single`, which fail on the RTL before it); the reference model; both testbenches with coverage and
 mutants above the bars (top: 724 of 724 lines, 317 of 317 branches, mutants
 28 of 30 and control 20 of 20 on commit 96933c8);
 the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
@@ -90,11 +98,24 @@ in its ECO route and final report (`global_connect`), so the item can pass
 only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top on the current RTL and flow past its detailed route: R6's ECO
-  stage, final report, GDS and sign-off run have not run;
+- the top of the current RTL (commit 25e8727): its layout (run R7) has
+  not reached global route, so it has no final database, GDS or sign-off
+  run. R6, of the RTL before, has been through its ECO stage, and its ECO
+  route and final stage had not finished;
 - the floorplan check on the top's final database, which `make signoff`
   runs, and which has not run since no final top of the current flow
   exists (the tile's level passed on T6's final database);
+- the power-up case of the AHB-Lite slave's error response: its four
+  flops have no reset and settle in the first three `fabric_clk` edges of
+  the reset (Hexham-MTU interface, section Resets). `reset_xcheck.py`
+  judges `ahb_hreadyout` and `ahb_hresp` from the fourth edge; the top
+  bench starts those flops at 0, and no gate-level simulation with random
+  start values has run on them;
+- a reference AHB-Lite multiplexor that registers `ahb_hsel` whatever
+  `ahb_htrans` is: an IDLE transfer parked on the slave in reset waits on
+  its low `ahb_hreadyout` until the third edge after the release, where
+  AHB-Lite asks for a zero-wait OKAY. The bench's multiplexor model routes
+  only NONSEQ and SEQ transfers, so this case is not tested;
 - sign-off's drc, routing and lvs checks on any top since R2 and E7 (R6's
   route left the router no violation, which sign-off has not yet judged);
 - sign-off's clock check, which cannot finish on the top within a working
