@@ -288,7 +288,7 @@ record beside this table.
    * - R6 ECO
      - mtu_top
      - 9db8160
-     - R6's routed top through the ECO stage's ``func``, ``shift`` and ``capture`` sessions (flow of commit a186e9e); ECO route not finished, no final report or sign-off (``top_route.rst``)
+     - R6's routed top through the ECO stage's ``func``, ``shift`` and ``capture`` sessions (flow of commit a186e9e); the ECO route stopped in its third pass on DRT-1231 (a scan flop's SE pin without an access point), so no final report or sign-off (``top_route.rst``)
      - -17.2 before the stage; +11.6 after it (flow's timing, routed parasitics)
      - not reported
      - -38.6 (slow), -37.7 (fast) before; ``func`` +9.0 / +5.0, ``shift`` +11.6 / +5.2, ``capture`` +11.6 / +5.0 after

@@ -31,9 +31,11 @@ buffers), detailed route with the flow of commit a186e9e (five passes,
 then its ECO stage, which met setup and hold in all three modes at both
 corners by the flow's own timing on the extracted routed top (`func`:
 setup +11.6 ps SS, hold +9.0 ps SS and +5.0 ps FF after one threshold swap
-and 97 hold buffers). Its ECO route, final report and GDS had not finished
-at the commit of these figures, so neither sign-off nor the floorplan
-check has judged a final top of it. The last routed top that sign-off's
+and 97 hold buffers). Its ECO route stopped in its third pass with the
+router's error DRT-1231 (a scan flop's SE pin without an access point,
+on a flop that no ECO session changed; cause not found), so it has no
+final report or GDS, and neither sign-off nor the floorplan check has
+judged a final top of it. The last routed top that sign-off's
 slack check judged, run E7 (flow of commit 2032668), met setup and hold in
 every mode and corner, but it came from six ECO rounds stacked on run R2's
 route (`flow/archive/e7/`), and its RTL predates the changes of the
@@ -101,7 +103,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top of the current RTL (commit 25e8727): its layout (run R7) has
   not reached global route, so it has no final database, GDS or sign-off
   run. R6, of the RTL before, has been through its ECO stage, and its ECO
-  route and final stage had not finished;
+  route stopped on the router's error DRT-1231 (`runs/top_route.rst`);
+  the top's ECO route has not yet run to its end on any route of the
+  current flow;
 - the floorplan check on the top's final database, which `make signoff`
   runs, and which has not run since no final top of the current flow
   exists (the tile's level passed on T6's final database);
