@@ -83,7 +83,9 @@ take a transfer at an edge while a reset pin is low, covered by
 open at an edge in a fabric reset, covered by `top:reset_error_mux` and
 `top:reset_error_single`, which fail on the RTL before it); the reference model; both testbenches with coverage and
 mutants above the bars (top: 724 of 724 lines, 317 of 317 branches, mutants
-28 of 30 and control 20 of 20 on commit 96933c8);
+28 of 30 and control 20 of 20 on commit 96933c8; on commit f05e9ac, with
+the error response, 100% of lines and branches, mutants 28 of 30 with the
+same two survivors and one proved equivalent, control 20 of 20);
 the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
 `capture`, and its views for the top; the project's own checks, each with a
 self-test that shows it failing on a bad input (`check_chains.py`,
