@@ -298,7 +298,7 @@ record beside this table.
    * - R7
      - mtu_top
      - 25e8727
-     - the current RTL, with the AHB-Lite error response, from synthesis in the flow of commit 25e8727; stopped in its clock tree stage by the end of the working session
+     - the current RTL, with the AHB-Lite error response, from synthesis in the flow of commit 25e8727 (15:04); placement saved at 16:24, the clock tree stage still running at 18:00, when the working session ended; nothing of it judged yet
      - not reported
      - not reported
      - not reported

@@ -21,8 +21,8 @@ T6's final database. `mtu_top` is not signed off, and no top of the
 current RTL has been laid out. The current RTL (commit 25e8727) ends an
 AHB-Lite data phase that is open at a `fabric_clk` edge in reset with the
 ERROR response; the top's layout starts again from synthesis with it (run
-R7), and only its synthesis, floorplan, placement and clock tree stage had
-started at the commit of these figures. The newest routed top, run R6,
+R7), which had saved its placement and was in its clock tree stage at
+the commit of these figures. The newest routed top, run R6,
 is of the RTL before that change (commit 9db8160): global route with the
 flow of commit 7ad54ae (no overflow, setup -5.5 ps at SS and hold met in
 `func`, `shift` and `capture` by the flow's own timing, 16,255 hold
