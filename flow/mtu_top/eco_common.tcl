@@ -99,3 +99,122 @@ proc destroy_changed_wires {changed file} {
   puts "nets to route again: [dict size $dirty]"
   return [dict size $dirty]
 }
+
+# Wires cut on a pin at a gcell line
+# The detailed router cuts wires at the edges of its windows, and a cut that
+# falls on a pin leaves a truncated end there. A later route with the same
+# windows reads that end as a pin connection, and a window that holds none of
+# the pin's access points then stops with DRT-1231 (R6's ECO route). Such
+# nets lose their wires. The pin test uses the pin's bounding box. Returns
+# the count.
+proc destroy_cut_pin_wires {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "destroy_cut_pin_wires: the database has no gcell grid"
+  }
+  set x_lines [dict create]
+  foreach x [$grid getGridX] {
+    dict set x_lines $x 1
+  }
+  set y_lines [dict create]
+  foreach y [$grid getGridY] {
+    dict set y_lines $y 1
+  }
+
+  set decoder [odb::dbWireDecoder]
+  set dirty {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Truncated ends on a gcell line
+    set ends {}
+    set layer ""
+    set previous {}
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        if {$op == $odb::dbWireDecoder_POINT} {
+          set point [concat [$decoder getPoint] {{}}]
+        } else {
+          set point [$decoder getPoint_ext]
+        }
+        if {[llength $previous]} {
+          lassign $previous x0 y0 ext0
+          lassign $point x1 y1 ext1
+          if {$y0 == $y1 && $x0 != $x1} {
+            if {$ext0 eq "0" && [dict exists $x_lines $x0]} { lappend ends $layer $x0 $y0 }
+            if {$ext1 eq "0" && [dict exists $x_lines $x1]} { lappend ends $layer $x1 $y1 }
+          } elseif {$x0 == $x1 && $y0 != $y1} {
+            if {$ext0 eq "0" && [dict exists $y_lines $y0]} { lappend ends $layer $x0 $y0 }
+            if {$ext1 eq "0" && [dict exists $y_lines $y1]} { lappend ends $layer $x1 $y1 }
+          }
+        }
+        set previous $point
+      } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+        if {$op == $odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+        } else {
+          set via [$decoder getVia]
+        }
+        if {[$via getBottomLayer] eq $layer} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+        set previous [lreplace $previous 2 2 {}]
+      }
+    }
+
+    # Ends on a pin of the net
+    foreach {end_layer x y} $ends {
+      set pin [pin_at $net $end_layer $x $y]
+      if {$pin ne ""} {
+        puts "cut wire on a pin: [$net getName] at ([$block dbuToMicrons $x],\
+          [$block dbuToMicrons $y]) [$end_layer getName] on $pin"
+        lappend dirty $net
+        break
+      }
+    }
+  }
+
+  foreach net $dirty {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "nets with a wire cut on a pin: [llength $dirty]"
+  return [llength $dirty]
+}
+
+# Pin of the net with a shape on the layer and the point in its bounding box
+proc pin_at {net layer x y} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq $layer} {
+          return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && $x >= [$box xMin] && $x <= [$box xMax]
+            && $y >= [$box yMin] && $y <= [$box yMax]} {
+          return "PIN/[$bterm getName]"
+        }
+      }
+    }
+  }
+  return ""
+}
