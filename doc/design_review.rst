@@ -334,8 +334,21 @@ Closure of the top
        transfer, and the data phase ended with OKAY after the reset (a write
        to ``IRQ_ENABLE`` read back 0, ID read 0).
      - high
-     - The slave ends every data phase that is open at an edge in reset with
-       the two-cycle ERROR response and performs nothing (Hexham-MTU
-       interface, sections AHB-Lite slave and Resets).
+     - The slave ends every transfer whose data phase is open at an edge
+       in reset with the two-cycle ERROR response and performs nothing
+       (Hexham-MTU interface, sections AHB-Lite slave and Resets).
      - ``top:reset_error_mux`` and ``top:reset_error_single``, which fail on
+       the RTL before the change
+   * - CL-13
+     - ``ahb_hreadyout`` was low at every edge of a fabric reset, IDLE data
+       phases included. A standard multiplexor registers the slave's select
+       at an IDLE too, so a host whose last access to the engine was
+       followed by an IDLE, or one that met an ERROR in the reset, had its
+       whole bus held until the third edge after the release, as did a bus
+       with this slave alone. AHB-Lite asks for a zero-wait OKAY to IDLE and
+       BUSY.
+     - high
+     - ``ahb_hreadyout`` is low in reset only in a transfer's data phase
+       (Hexham-MTU interface, section Resets).
+     - ``top:reset_idle_mux`` and ``top:reset_idle_single``, which fail on
        the RTL before the change

@@ -308,16 +308,17 @@ is asserted. After a core reset the engine takes and drops every read
 return for 512 ``core_clk`` cycles, and takes no descriptor and issues no
 request in that window.
 
-While ``fabric_rst_n`` is low, and until the third ``fabric_clk`` rising
-edge after it rises, ``ahb_hreadyout`` is low except in the second cycle of
-an ERROR response. The slave keeps no access across a fabric reset. An
-access whose data phase is open at an edge in reset ends with the two-cycle
-ERROR response and is not performed, whether the reset met its data phase
-or the bus's multiplexor handed over its address phase in reset, so the
-host's driver must treat an ERROR from the slave as an access to repeat
-after the reset. On a bus with this slave alone, ``ahb_hready`` must be
+The slave keeps no access across a fabric reset. A transfer whose data
+phase is open at an edge from the fall of ``fabric_rst_n`` to the second
+``fabric_clk`` rising edge after it rises ends with the two-cycle ERROR
+response and is not performed, whether the reset met its data phase or the
+master presented it in reset, so the host's driver must treat an ERROR from
+the slave as an access to repeat after the reset. IDLE and BUSY transfers
+end at once with OKAY throughout, so the bus goes on while the engine's
+fabric domain is in reset, whether a multiplexor leaves the slave selected
+or the slave is alone on the bus, where ``ahb_hready`` must be
 ``ahb_hreadyout``. ``ahb_hreadyout`` and ``ahb_hresp`` are not defined in
-the first three ``fabric_clk`` edges of the reset at power-up. The outcome
+the first four ``fabric_clk`` edges of the reset at power-up. The outcome
 of a reset that meets a descriptor or outcome transfer is given in the
 Hexham-MTU interface, section Resets.
 

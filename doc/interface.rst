@@ -202,9 +202,10 @@ AHB-Lite slave
 
 Out of reset the slave adds no wait states and ends every transfer with
 OKAY. While the fabric domain is in reset its registers take no transfer,
-so a data phase of the slave that is open at a ``fabric_clk`` edge in reset
+so a transfer whose data phase is open at a ``fabric_clk`` edge in reset
 ends with the two-cycle ERROR response and nothing is written (section
-Resets). A transfer is taken when ``ahb_hsel``,
+Resets). IDLE and BUSY transfers end at once with OKAY, in reset too. A
+transfer is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high in its address phase. Only
 word accesses (``ahb_hsize`` = 2) are defined; other sizes are treated as
 word accesses. ``ahb_hburst`` and ``ahb_hprot`` are ignored. The register
@@ -340,11 +341,12 @@ minimum length of each and its effect when it is asserted alone.
        ``DONE_COUNT`` and the staging registers; a running job finishes and
        its outcome is not reported
 
-The flops that drive ``rd_req_valid``, ``rd_ret_ready``, ``wr_valid`` and
-``ahb_hreadyout`` are cleared asynchronously as their reset pin falls,
-through the reset synchronizer, so they are low at every clock edge while
-the pin is low, and no channel takes a transfer while the logic behind it is
-in reset. As with any asynchronous reset, an edge that comes within the
+The flops that drive ``rd_req_valid``, ``rd_ret_ready`` and ``wr_valid``
+are cleared asynchronously as their reset pin falls, through the reset
+synchronizer, so they are low at every clock edge while the pin is low, and
+no channel takes a transfer while the logic behind it is in reset. The flop
+that lets ``ahb_hreadyout`` end a transfer's data phase is cleared the same
+way. As with any asynchronous reset, an edge that comes within the
 clear path's own delay after the fall (pin, synchronizer, port flop,
 output) can still see the old value. The channels' logic takes its reset
 only at the second ``core_clk`` edge after the fall, so such a transfer is
@@ -369,11 +371,10 @@ the ERROR response. That covers two cases:
 * a data phase that the reset meets. Its address phase was taken before the
   fall, ``ahb_hreadyout`` goes low as the pin falls, and the data phase does
   not end at the first edge after the fall;
-* an address phase that the bus hands over while the domain is in reset.
-  Under an AHB-Lite multiplexor the slave's ``ahb_hready`` follows its
-  ``ahb_hreadyout`` only while it owns the data phase, so a transfer can be
-  taken in reset whenever the bus was idle or another slave owned the
-  previous data phase.
+* an address phase taken while the domain is in reset. Outside a
+  transfer's data phase the slave's ``ahb_hreadyout`` is high in reset, so
+  a transfer that a master presents in reset is taken, on a bus with this
+  slave alone as under a multiplexor.
 
 The response starts at the first edge in reset at which the data phase is
 open. In the first cycle ``ahb_hresp`` is 1 and ``ahb_hreadyout`` is 0, in
@@ -384,19 +385,22 @@ within the synchronizer's own delay before an edge can start the response
 one cycle later. No transfer ends with OKAY after the reset dropped it, and
 a reset with no open data phase gives no response at all.
 
-Outside an ERROR response ``ahb_hresp`` is 0, and ``ahb_hreadyout`` is low in
-reset and changes to 1 at the third ``fabric_clk`` rising edge after
-``fabric_rst_n`` rises. An address phase taken at that edge or later is a
-normal transfer. On a bus with this slave alone, where ``ahb_hready`` is
-``ahb_hreadyout``, the first transfer is taken at the fourth edge, and a
-master that presents an access in reset sees it end with ERROR after two
-cycles.
+Outside an ERROR response ``ahb_hresp`` is 0, and ``ahb_hreadyout`` is 1
+except in a transfer's data phase that the reset meets, from the fall to the
+response. An IDLE or BUSY data phase of the slave, like a cycle with no data
+phase, ends at once with OKAY at every edge, in reset too, as AHB-Lite
+requires. A multiplexor that leaves the slave selected by an IDLE, and a
+bus with this slave alone, where ``ahb_hready`` is ``ahb_hreadyout``,
+therefore go on while the fabric domain is in reset. An address phase taken
+at the third ``fabric_clk`` rising edge after ``fabric_rst_n`` rises or
+later is a normal transfer.
 
 The four flops of the error response have no reset, because the data phase
 that the reset meets must survive the reset's first edge. At power-up they
-settle in the first three ``fabric_clk`` edges of the reset, so
-``ahb_hreadyout`` and ``ahb_hresp`` are not defined until the fourth edge.
-A master must present no transfer to the slave in that time.
+settle in the first four ``fabric_clk`` edges of the reset, so
+``ahb_hreadyout`` and ``ahb_hresp`` are not defined until the fifth edge,
+where they are 1 and 0. A master must present no transfer to the slave in
+that time.
 
 Outcomes at the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -385,8 +385,8 @@ host registers from the synchronizer's output, the core from each group's
 registered copy of it, one edge later. A handshake port flop that took its
 reset at the same edge as the logic behind it would still show the old
 handshake at that edge, so the flops of ``rd_req_valid``, ``rd_ret_ready``,
-``wr_valid`` and ``ahb_hreadyout`` are also cleared asynchronously by the
-synchronizer's output, which falls with the pin. These 13 flops and the
+``wr_valid`` and the ready flop behind ``ahb_hreadyout`` are also cleared
+asynchronously by the synchronizer's output, which falls with the pin. These 13 flops and the
 synchronizers' four are the only non-scan flops. In test mode the reset port
 drives the reset directly. The minimum lengths of the interface document follow from the
 longest chain that a reset must clear: the core reset must outlast the
@@ -396,15 +396,19 @@ core cycles), which is about 12 core cycles; we ask for 32, and in fabric
 cycles for 16. The fabric reset is sized the same way against the core's
 acknowledge.
 
-Holding ``ahb_hreadyout`` low cannot keep an AHB-Lite bus from handing the
-slave an address phase in reset, because the bus's multiplexor returns the
-slave's ``ahb_hreadyout`` only while the slave owns the data phase. The
-slave therefore answers every data phase that is open at an edge in reset
-with the ERROR response. ``data_phase`` follows the bus at every edge where
-``ahb_hready`` is high, ``error_first`` is set at an edge in reset while a
-transfer is taken or ``data_phase`` is set, and ``error_second`` follows it,
-so ``ahb_hresp`` is their OR and ``ahb_hreadyout`` the port flop's output
-ORed with ``error_second``. The four flops have no reset, since a reset that
+An AHB-Lite slave cannot refuse an address phase, and it must end IDLE and
+BUSY transfers at once with OKAY, so holding ``ahb_hreadyout`` low in reset
+would stall any bus that leaves the slave selected by an IDLE. The slave
+instead answers every transfer whose data phase is open at an edge in reset
+with the ERROR response, and waits only in such a data phase.
+``data_phase`` follows the bus at every edge where ``ahb_hready`` is high
+and is set for a NONSEQ or SEQ transfer, ``error_first`` is set at an edge
+in reset while a transfer is taken or ``data_phase`` is set, and
+``error_second`` follows it. ``ahb_hresp`` is the OR of the two.
+``ahb_hreadyout`` is high in ``error_second``, low in ``error_first``, and
+otherwise low only while ``data_phase`` is set and the ready flop is
+cleared, which is the data phase that the fall meets, before its response
+starts. The four flops have no reset, since a reset that
 cleared ``data_phase`` at the first edge of the reset would lose the data
 phase that the reset meets. ``data_phase`` is cleared from the second edge
 of a reset instead, judged by ``rst_seen_n``, the synchronizer's output at
@@ -632,3 +636,9 @@ Changes after the freeze:
      - a failing test: an access whose address phase an AHB-Lite
        multiplexor handed over in reset, or whose data phase the reset met,
        ended with OKAY after the reset and was not performed
+   * - ``mtu_ahb_regs``
+     - ``ahb_hreadyout`` is low in reset only in a transfer's data phase,
+       so IDLE and BUSY data phases end at once with OKAY
+     - a failing test: an IDLE addressed to the slave as the fabric reset
+       fell, or after an ERROR in the reset, held a standard multiplexor's
+       bus, and a single-slave bus, until the third edge after the release

@@ -4,7 +4,8 @@
 // from a register loaded at the end of the address phase, with no wait
 // states. A data phase that a fabric reset meets, and one whose address
 // phase the bus hands over while the domain is in reset, is not performed
-// and ends with the two-cycle ERROR response. SUBMIT copies the staging registers into a two-entry queue whose
+// and ends with the two-cycle ERROR response; an IDLE or BUSY data phase
+// ends at once with OKAY, in reset too. SUBMIT copies the staging registers into a two-entry queue whose
 // head (entry 0) is offered to the core by a four-phase request; the head
 // leaves when the acknowledgement arrives, and the job's outcome comes back
 // by a second handshake and is recorded in EVENTS.
@@ -353,10 +354,10 @@ module mtu_ahb_regs (
     end
   end
 
-  // Bus held off while the synchronized reset is low. The flop is cleared
-  // asynchronously, so that ahb_hreadyout is already low at the first edge
-  // after fabric_rst_n falls, the edge at which the rest of the registers
-  // take their reset.
+  // Low while the synchronized reset is low. The flop is cleared
+  // asynchronously, so that a transfer's data phase open as fabric_rst_n
+  // falls is held at the first edge after the fall, the edge at which the
+  // rest of the registers take their reset, and then ends with ERROR.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -387,7 +388,9 @@ module mtu_ahb_regs (
     error_second <= error_first;
   end
 
-  assign ahb_hreadyout = ready_q | error_second;
+  // Only a transfer's data phase waits: an IDLE or BUSY data phase, or
+  // none, ends at once with OKAY, in reset too.
+  assign ahb_hreadyout = error_second | (!error_first & (ready_q | !data_phase));
   assign ahb_hresp = error_first | error_second;
 
   // Entry 0 takes the staging registers without a push only as its last

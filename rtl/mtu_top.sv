@@ -6,10 +6,10 @@
 // group 0's clock. Every clock group gets its own registered copy of the
 // synchronized core reset. The flops that drive the channels' handshake
 // ports are also cleared asynchronously by the synchronized core reset
-// itself, and ahb_hreadyout by the synchronized fabric reset, so that no
-// channel takes a transfer at an edge while its logic is in reset. The
-// AHB-Lite slave ends a data phase that is open at an edge in reset with
-// the ERROR response.
+// itself, so that no channel takes a transfer at an edge while its logic is
+// in reset. The AHB-Lite slave ends a transfer whose data phase is open at
+// an edge in fabric reset with the ERROR response, and IDLE or BUSY at once
+// with OKAY.
 
 module mtu_top (
   // Clocks and resets
