@@ -65,7 +65,7 @@
       "+test=stalls +seed=6",
       "+test=tag_error +seed=7",
       "+test=core_reset +seed=8",
-      "+test=reset_error_mux,reset_error_single,fabric_reset +seed=9",
+      "+test=reset_error_mux,reset_error_single,reset_idle_mux,reset_idle_single,fabric_reset +seed=9",
       "+test=reset_sweep,reset_entry +seed=10",
       "+test=model_case +seed=11"
     ]

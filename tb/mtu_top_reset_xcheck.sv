@@ -108,8 +108,8 @@ module mtu_top_reset_xcheck;
   // An edge samples the outputs that the edge before it left. Core outputs
   // are checked from the third core edge after the resets fall (the values
   // of the second), ahb_irq from the second fabric edge, and ahb_hreadyout
-  // and ahb_hresp from the fourth, because the slave's error response flops
-  // have no reset and take the first edges of the reset to settle.
+  // and ahb_hresp from the fifth, because the slave's error response flops
+  // have no reset and take the first four edges of the reset to settle.
   int core_edges = 0;
   int fabric_edges = 0;
   int core_after = 0;
@@ -161,18 +161,18 @@ module mtu_top_reset_xcheck;
       fabric_after++;
     if (fabric_edges >= 2)
       known("ahb_irq", $isunknown(ahb_irq));
-    if (fabric_edges >= 4) begin
+    if (fabric_edges >= 5) begin
       known("ahb_hreadyout", $isunknown(ahb_hreadyout));
       known("ahb_hresp", $isunknown(ahb_hresp));
     end
 
-    // No access, so hreadyout low in reset and for the two cycles after it, and no error response
-    if (fabric_edges >= 4 && (!fabric_rst_n || fabric_after <= 3) && ahb_hreadyout !== 1'b0) begin
+    // No access, so no data phase to hold and no error response, in reset and after it
+    if (fabric_edges >= 5 && ahb_hreadyout !== 1'b1) begin
       reset_value_errors++;
       if (reset_value_errors <= 20)
-        $display("XCHECK in fabric reset: ahb_hreadyout %b at %0t", ahb_hreadyout, $realtime);
+        $display("XCHECK ahb_hreadyout %b at fabric edge %0d, %0t", ahb_hreadyout, fabric_edges, $realtime);
     end
-    if (fabric_edges >= 4 && ahb_hresp !== 1'b0) begin
+    if (fabric_edges >= 5 && ahb_hresp !== 1'b0) begin
       reset_value_errors++;
       if (reset_value_errors <= 20)
         $display("XCHECK ahb_hresp %b at %0t", ahb_hresp, $realtime);

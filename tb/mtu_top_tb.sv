@@ -80,8 +80,11 @@ module mtu_top_tb;
   logic          ahb_hreadyout;
 
   // A single-slave bus returns ahb_hreadyout to the slave's ahb_hready. With bus_mux set, a multiplexor
-  // returns it only while this slave holds the data phase, and 1 otherwise.
+  // returns it only while this slave holds the data phase, and 1 otherwise. By default the multiplexor
+  // gives the slave the data phase only for a transfer. With standard_mux it registers ahb_hsel alone, as
+  // the usual one does, so an IDLE or BUSY addressed to the slave also gives it the data phase.
   logic          bus_mux = 1'b0;
+  logic          standard_mux = 1'b0;
   logic          slave_owns = 1'b0;
   wire           ahb_hready_bus = ahb_hready & (ahb_hreadyout | (bus_mux & !slave_owns));
   logic          ahb_hresp;
@@ -724,9 +727,10 @@ module mtu_top_tb;
   // AHB-Lite response
   // Judged at each fabric edge from the values of the cycle that the edge closes. An edge is in reset
   // while the synchronized reset is low, from the fall of fabric_rst_n to the second edge after its rise.
-  // A data phase of the slave that is open at an edge in reset ends with ERROR: hresp high for two cycles,
-  // hreadyout low in the first and high in the second. Otherwise hresp is low, and hreadyout is low from
-  // the fall to the third edge after the rise.
+  // A transfer's data phase that is open at an edge in reset ends with ERROR: hresp high for two cycles,
+  // hreadyout low in the first and high in the second. One that the fall meets first waits, with both
+  // low, at the first edge after the fall. Every other cycle has hreadyout high and hresp low, in reset
+  // too, and that includes an IDLE or BUSY data phase.
   localparam int RESPONSE_FIRST = 1;
   localparam int RESPONSE_SECOND = 2;
   longint     fabric_edge = 0;
@@ -741,7 +745,7 @@ module mtu_top_tb;
 
   always @(posedge fabric_clk)
     if (ahb_hready_bus)
-      slave_owns <= ahb_hsel && ahb_htrans[1];
+      slave_owns <= ahb_hsel && (standard_mux || ahb_htrans[1]);
 
   function automatic void response_check();
     bit taken = ahb_hsel === 1'b1 && ahb_hready_bus === 1'b1 && ahb_htrans[1] === 1'b1;
@@ -756,7 +760,7 @@ module mtu_top_tb;
     bus_trace[fabric_edge % HISTORY] = {taken, ahb_hready_bus, ahb_hreadyout, ahb_hresp};
 
     // The response flops have no reset of their own, so after power-up the two outputs are judged only
-    // from the fourth edge of the first reset.
+    // from the fifth edge of the first reset.
     if (!response_judged) begin
       if (pin_low_edges[0])
         powerup_edges++;
@@ -781,9 +785,11 @@ module mtu_top_tb;
         state = "the second ERROR cycle";
       end
       default: begin
-        ready_expected = !(|pin_low_edges);
+        ready_expected = !(in_reset && data_open && !data_answered);
         resp_expected = 1'b0;
-        state = !ready_expected ? "fabric reset, no ERROR due" : data_open ? "a data phase" : "an idle cycle";
+        state = !ready_expected ? "the wait state of a data phase that the reset met"
+              : data_open ? "a data phase" : in_reset ? "fabric reset, no transfer's data phase"
+              : "a cycle with no transfer's data phase";
       end
     endcase
     if (ahb_hreadyout !== ready_expected || ahb_hresp !== resp_expected)
@@ -1414,8 +1420,8 @@ module mtu_top_tb;
     expect_reg(REG_EVENTS, 32'h0, "after the clearing stream");
     expect_reg(REG_DONE_COUNT, 32'h2, "after the clearing stream");
 
-    // fabric reset: the bus is held off while in reset, and a transfer presented in the first cycle after
-    // it completes once ahb_hreadyout rises
+    // fabric reset: a write presented in the first cycle after the release is taken at the first edge,
+    // still in reset, and dropped with ERROR. The reads behind it run back to back from the third edge.
     seq_clear();
     seq_add_descriptor(64'h55_4433_2211, 64'h66_7788_99C0, 32'h00AB_CDEF, 7);
     seq_add(1'b1, {24'h0, REG_IRQ_ENABLE}, 32'h1F);
@@ -1430,15 +1436,16 @@ module mtu_top_tb;
     for (int offset = 4; offset < 64; offset += 4)
       seq_add(1'b0, 32'(offset), 32'h0);
     ahb_run();
-    if (seq_taken[0] != release_edge + 3)
-      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 4",
+    if (seq_taken[0] != release_edge)
+      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 1",
                       seq_taken[0] - release_edge + 1));
-    for (int i = 0; i < seq_length; i++)
-      if (seq_error[i] || seq_taken[i] != seq_taken[0] + i)
-        error($sformatf("transfer %0d after fabric reset: ERROR %b, taken at fabric edge %0d", i, seq_error[i],
-                        seq_taken[i]));
-    if (seq_rdata[1] !== 32'h0BAD_F00D)
-      error($sformatf("write in the first cycle after fabric reset: SRC_LO reads %08x", seq_rdata[1]));
+    check_error(0, 0, "write in the first cycle after fabric reset");
+    for (int i = 1; i < seq_length; i++)
+      if (seq_error[i] || seq_taken[i] != release_edge + 1 + i || seq_end[i] != seq_taken[i] + 1)
+        error($sformatf("transfer %0d after fabric reset: ERROR %b, taken at fabric edge %0d and ended at %0d, expected %0d and %0d",
+                        i, seq_error[i], seq_taken[i], seq_end[i], release_edge + 1 + i, release_edge + 2 + i));
+    if (seq_rdata[1] !== 32'h0)
+      error($sformatf("write dropped in the first cycle after fabric reset: SRC_LO reads %08x", seq_rdata[1]));
     for (int i = 2; i < 17; i++) begin
       logic [31:0] expected = (seq_address[i][7:0] == REG_ID) ? ID_VALUE : 32'h0;
       if (seq_rdata[i] !== expected)
@@ -1704,15 +1711,17 @@ module mtu_top_tb;
     for (int offset = 0; offset < 64; offset += 4)
       seq_add(1'b0, 32'(offset), 32'h0);
     ahb_run();
-    if (seq_taken[0] != release_edge + 3)
-      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 4",
+    if (seq_taken[0] != release_edge)
+      error($sformatf("first transfer after fabric reset taken at edge %0d from the release, expected edge 1",
                       seq_taken[0] - release_edge + 1));
-    for (int i = 0; i < seq_length; i++)
-      if (seq_error[i])
-        error($sformatf("transfer %0d after fabric reset ended with ERROR", i));
+    check_error(0, 0, "write of RUN_LENGTH in the first cycle after fabric reset");
+    for (int i = 1; i < seq_length; i++)
+      if (seq_error[i] || seq_taken[i] != release_edge + 1 + i || seq_end[i] != seq_taken[i] + 1)
+        error($sformatf("transfer %0d after fabric reset: ERROR %b, taken at fabric edge %0d and ended at %0d, expected %0d and %0d",
+                        i, seq_error[i], seq_taken[i], seq_end[i], release_edge + 1 + i, release_edge + 2 + i));
     for (int i = 1; i < 17; i++) begin
       logic [7:0] offset = seq_address[i][7:0];
-      logic [31:0] expected = offset == REG_ID ? ID_VALUE : offset == REG_RUN_LENGTH ? 32'h40 : 32'h0;
+      logic [31:0] expected = offset == REG_ID ? ID_VALUE : 32'h0;
       if (seq_rdata[i] !== expected)
         error($sformatf("offset %02x after fabric reset: %08x, expected %08x", offset, seq_rdata[i], expected));
     end
@@ -1998,12 +2007,19 @@ module mtu_top_tb;
                       requests, returns, writes));
   endfunction
 
+  // In reset the slave holds the bus only in the first ERROR cycle and in the wait state of a transfer's
+  // data phase that the fall meets.
   function automatic void fabric_edge_check();
+    bit holding;
+    bit responding;
     if (!entry_watch || fabric_rst_n)
       return;
     entry_fabric_edges++;
-    if (ahb_hreadyout !== 1'b0 && response_phase != RESPONSE_SECOND)
-      error($sformatf("fabric_clk edge in fabric reset: ahb_hreadyout %b", ahb_hreadyout));
+    holding = response_phase == RESPONSE_FIRST || (response_phase == 0 && data_open && !data_answered);
+    responding = response_phase != 0;
+    if (ahb_hreadyout !== !holding || ahb_hresp !== responding)
+      error($sformatf("fabric_clk edge in fabric reset: ahb_hreadyout %b ahb_hresp %b, expected %b %b", ahb_hreadyout,
+                      ahb_hresp, !holding, responding));
   endfunction
 
   // A pin change is placed 1 ps past a 10 ps step from a clock edge, so that it never meets an edge of
@@ -2012,82 +2028,85 @@ module mtu_top_tb;
     return 0.001 + 0.01 * real'(rand_below(steps));
   endfunction
 
-  // One AHB transfer, its address phase driven after a fabric edge with ahb_hreadyout high and
-  // fabric_rst_n falling before the next edge. The master holds each phase while the bus is not ready.
-  task automatic entry_transfer(bit write, logic [7:0] offset, logic [31:0] data, output logic [31:0] rdata,
-                                input string what);
-    bit ready;
-    bit released = 1'b0;
-    logic response;
-    int taken_edge = 0;
-    logic at_edge;
-    logic past_edge;
+  // Fabric reset from a point of the cycle, held at its minimum length and released at a random point
+  bit     reset_released = 1'b0;
+  longint fall_edge;
+  longint rise_edge;
+
+  task automatic fabric_pulse(real delay);
     longint core_start;
     longint fabric_start;
+    #(delay);
+    fabric_rst_n = 1'b0;
+    fall_edge = fabric_edge + 1;
+    core_start = core_cycle;
+    fabric_start = fabric_cycle;
+    while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
+      core_cycles(1);
+    @(posedge fabric_clk);
+    #(pin_delay(248));
+    fabric_rst_n = 1'b1;
+    rise_edge = fabric_edge + 1;
+    reset_released = 1'b1;
+  endtask
+
+  // One AHB transfer on the single-slave bus, its address phase driven after a fabric edge and
+  // fabric_rst_n falling before the next edge. The slave takes it at that edge, in reset, and drops it
+  // with ERROR. After the release the offset is read at the third edge, the first out of reset, and the
+  // transfer is repeated right behind the read.
+  task automatic entry_transfer(bit write, logic [7:0] offset, logic [31:0] data, string what);
+    logic [1:0]  at_edge;
+    logic [1:0]  past_edge;
+    logic [31:0] expected = offset == REG_ID ? ID_VALUE : 32'h0;
 
     // random phase of fabric_clk against core_clk, taken up before the transfer starts
     fabric_stretch = 0.05 * real'(rand_below(50));
     fabric_cycles(2);
     ahb_align();
-    if (ahb_hreadyout !== 1'b1)
-      error($sformatf("%s: ahb_hreadyout %b before the transfer", what, ahb_hreadyout));
-    rdata = 32'h0;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      error($sformatf("%s: ahb_hreadyout %b ahb_hresp %b before the transfer", what, ahb_hreadyout, ahb_hresp));
+    seq_clear();
+    seq_add(write, {24'h0, offset}, data);
+    reset_released = 1'b0;
 
     fork
       begin
-        ahb_hsel = 1'b1;
-        ahb_hready = 1'b1;
-        ahb_htrans = 2'b10;
-        ahb_hwrite = write;
-        ahb_hsize = 3'd2;
-        ahb_haddr = {24'h0, offset};
-        do begin
+        ahb_run();
+        if (seq_taken[0] != fall_edge)
+          error($sformatf("%s: address phase taken at fabric edge %0d, expected %0d, the first after the fall",
+                          what, seq_taken[0], fall_edge));
+        check_error(0, 0, what);
+
+        wait (reset_released);
+        repeat (2)
           @(posedge fabric_clk);
-          if (released)
-            taken_edge++;
-          ready = ahb_hreadyout === 1'b1;
-        end while (!ready);
-        if (!released)
-          error($sformatf("%s: address phase taken before fabric_rst_n rose", what));
-        else if (taken_edge != 4)
-          error($sformatf("%s: address phase taken at fabric edge %0d from the release, expected edge 4",
-                          what, taken_edge));
         #0.25;
-        ahb_hsel = 1'b0;
-        ahb_htrans = 2'b00;
-        ahb_hwrite = 1'b0;
-        if (write)
-          ahb_hwdata = data;
-        do begin
-          @(posedge fabric_clk);
-          ready = ahb_hreadyout === 1'b1;
-          response = ahb_hresp;
-          rdata = ahb_hrdata;
-        end while (!ready);
-        if (response !== 1'b0)
-          error($sformatf("%s: the data phase after the reset ended with hresp %b", what, response));
-        #0.25;
+        seq_clear();
+        seq_add(1'b0, {24'h0, offset}, 32'h0);
+        seq_add(write, {24'h0, offset}, data);
+        ahb_run();
+        for (int i = 0; i < 2; i++)
+          if (seq_error[i] || seq_taken[i] != rise_edge + 2 + i || seq_end[i] != seq_taken[i] + 1)
+            error($sformatf("%s: transfer %0d after the release taken at fabric edge %0d and ended at %0d with %s, expected %0d, %0d and OKAY",
+                            what, i, seq_taken[i], seq_end[i], response_name(seq_error[i]), rise_edge + 2 + i,
+                            rise_edge + 3 + i));
+        if (seq_rdata[0] !== expected)
+          error($sformatf("%s: register %02x reads %08x after the reset, expected %08x", what, offset, seq_rdata[0],
+                          expected));
+        if (!write && seq_rdata[1] !== ID_VALUE)
+          error($sformatf("%s: the repeated read of ID returns %08x", what, seq_rdata[1]));
       end
       begin
-        #(pin_delay(224));
-        fabric_rst_n = 1'b0;
-        core_start = core_cycle;
-        fabric_start = fabric_cycle;
-        while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
-          core_cycles(1);
-        @(posedge fabric_clk);
-        #(pin_delay(248));
-        fabric_rst_n = 1'b1;
-        released = 1'b1;
+        fabric_pulse(pin_delay(224));
 
-        // ahb_hreadyout rises at the third edge
+        // no transfer's data phase is open, so the slave is ready with OKAY on both sides of each edge
         for (int edge_count = 1; edge_count <= 3; edge_count++) begin
           @(posedge fabric_clk);
-          at_edge = ahb_hreadyout;
+          at_edge = {ahb_hreadyout, ahb_hresp};
           #0.05;
-          past_edge = ahb_hreadyout;
-          if (at_edge !== 1'b0 || past_edge !== (edge_count == 3))
-            error($sformatf("%s: ahb_hreadyout %b before and %b after fabric edge %0d from the release, expected to rise at edge 3",
+          past_edge = {ahb_hreadyout, ahb_hresp};
+          if (at_edge !== 2'b10 || past_edge !== 2'b10)
+            error($sformatf("%s: ahb_hreadyout and ahb_hresp %b before and %b after fabric edge %0d from the release, expected 10",
                             what, at_edge, past_edge, edge_count));
         end
       end
@@ -2158,26 +2177,26 @@ module mtu_top_tb;
     logic [31:0] masks[8] = '{32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_00FF, 32'h00FF_FFFF,
                               32'h0000_00FF, 32'h0000_001F, 32'h00FF_FFFF};
     logic [31:0] data;
-    logic [31:0] value;
     int transfers = 0;
     int core_resets = 0;
+    int errors_before = error_responses;
 
     entry_watch = 1'b1;
 
-    // AHB transfers across the fall of fabric_rst_n, a write and a read of ID in turn
+    // AHB transfers across the fall of fabric_rst_n, a write and a read of ID in turn, each dropped with
+    // ERROR and repeated after the release
     for (int i = 0; i < 8; i++) begin
       string what = $sformatf("write of %02x across fabric reset", offsets[i]);
       data = 32'h000F_DE7C ^ (32'(i) << 12);
-      entry_transfer(1'b1, offsets[i], data, value, what);
+      entry_transfer(1'b1, offsets[i], data, what);
       expect_reg(offsets[i], data & masks[i], what);
       what = $sformatf("read %0d of ID across fabric reset", i);
-      entry_transfer(1'b0, REG_ID, 32'h0, value, what);
-      if (value !== ID_VALUE)
-        error($sformatf("%s: %08x, expected %08x", what, value, ID_VALUE));
+      entry_transfer(1'b0, REG_ID, 32'h0, what);
       transfers += 2;
     end
     $display("reset entry: %0d AHB transfers across a fabric reset, %0d fabric edges in reset", transfers,
              entry_fabric_edges);
+    count_errors(errors_before, transfers, "reset entry");
 
     // core resets in the middle of jobs, with the memory ready throughout
     ready_in_reset = 1'b1;
@@ -2197,28 +2216,6 @@ module mtu_top_tb;
   endtask
 
   // AHB transfers that a fabric reset meets
-  bit     reset_released = 1'b0;
-  longint fall_edge;
-  longint rise_edge;
-
-  // Fabric reset from a point of the cycle, held at its minimum length and released at a random point
-  task automatic fabric_pulse(real delay);
-    longint core_start;
-    longint fabric_start;
-    #(delay);
-    fabric_rst_n = 1'b0;
-    fall_edge = fabric_edge + 1;
-    core_start = core_cycle;
-    fabric_start = fabric_cycle;
-    while (fabric_cycle - fabric_start < 16 || core_cycle - core_start < 32)
-      core_cycles(1);
-    @(posedge fabric_clk);
-    #(pin_delay(248));
-    fabric_rst_n = 1'b1;
-    rise_edge = fabric_edge + 1;
-    reset_released = 1'b1;
-  endtask
-
   // nonzero staging registers and IRQ_ENABLE, so that the reset has something to clear
   task automatic load_registers();
     seq_clear();
@@ -2410,6 +2407,128 @@ module mtu_top_tb;
     count_errors(errors_before, expected, "reset_error_single");
   endtask
 
+  // IDLE or BUSY addressed to the slave, with a random direction and offset that the slave must ignore
+  function automatic void seq_add_idle();
+    seq_add(rand_below(2) == 1, 32'(4 * rand_below(12)), 32'(rand64()));
+    seq_trans[seq_length-1] = rand_below(2) == 1 ? 2'b01 : 2'b00;
+  endfunction
+
+  function automatic string phase_name(int i);
+    if (seq_trans[i][1] && seq_write[i])
+      return $sformatf("write of %02x", seq_address[i][7:0]);
+    if (seq_trans[i][1])
+      return $sformatf("read of %02x", seq_address[i][7:0]);
+    if (seq_trans[i][0])
+      return $sformatf("BUSY %0d", i);
+    return $sformatf("IDLE %0d", i);
+  endfunction
+
+  int idle_at_fall = 0;
+  int idle_after_error = 0;
+  int busy_phases = 0;
+
+  // A read of STATUS, IDLE or BUSY phases addressed to the slave, a write of IRQ_ENABLE that is taken in
+  // reset, and more IDLE or BUSY phases right behind its ERROR. fabric_rst_n falls at a random point of
+  // cycle fall_cycle, counted from the read's address phase. Every phase is checked against its expected
+  // edges, so the bus must go on through the reset. Returns the number of transfers dropped with ERROR.
+  task automatic idle_case(int fall_cycle, string what, output int dropped_count);
+    int     fillers = 3 + rand_below(3);
+    longint taken_at;
+    longint end_at;
+    bit     transfer;
+    bit     dropped = 1'b0;
+    bit     after_error;
+    int     wait_cycles;
+    logic [3:0] sample;
+
+    fabric_stretch = 0.05 * real'(rand_below(50));
+    fabric_cycles(2);
+    seq_clear();
+    seq_add(1'b0, {24'h0, REG_STATUS}, 32'h0);
+    repeat (fillers)
+      seq_add_idle();
+    seq_add(1'b1, {24'h0, REG_IRQ_ENABLE}, 32'h0000_0004);
+    repeat (3)
+      seq_add_idle();
+    reset_released = 1'b0;
+    ahb_align();
+    taken_at = fabric_edge + 1;
+    fork
+      fabric_pulse(2.5 * real'(fall_cycle) + pin_delay(224));
+      ahb_run();
+    join
+
+    // A transfer taken in reset ends with ERROR after two cycles, one that the fall meets after three;
+    // everything else ends at the next edge with OKAY.
+    dropped_count = 0;
+    for (int i = 0; i < seq_length; i++) begin
+      after_error = dropped;
+      transfer = seq_select[i] && seq_trans[i][1];
+      wait_cycles = taken_at + 1 == fall_edge ? 1 : 0;
+      dropped = transfer && taken_at + 1 >= fall_edge && taken_at <= rise_edge + 1;
+      end_at = taken_at + 1 + (dropped ? 1 + wait_cycles : 0);
+      if (seq_taken[i] != taken_at) begin
+        error($sformatf("%s: %s taken at fabric edge %0d, expected %0d (fall before edge %0d)", what, phase_name(i),
+                        seq_taken[i], taken_at, fall_edge));
+        break;
+      end
+      if (dropped) begin
+        check_error(i, wait_cycles, {what, ", ", phase_name(i)});
+        dropped_count++;
+      end else begin
+        if (!transfer && taken_at + 1 == fall_edge)
+          idle_at_fall++;
+        if (!transfer && after_error)
+          idle_after_error++;
+        if (!transfer && seq_trans[i][0])
+          busy_phases++;
+        sample = bus_trace[end_at % HISTORY];
+        if (seq_end[i] != end_at || seq_error[i] || sample[1:0] !== 2'b10)
+          error($sformatf("%s: %s from fabric edge %0d ended at edge %0d with %s, hreadyout %b hresp %b before edge %0d, expected OKAY at once",
+                          what, phase_name(i), seq_taken[i], seq_end[i], response_name(seq_error[i]), sample[1],
+                          sample[0], end_at));
+      end
+      if (seq_end[i] != end_at)
+        break;
+      taken_at = end_at;
+    end
+    if (taken_at >= rise_edge)
+      error($sformatf("%s: the sequence ran to fabric edge %0d, past the release at %0d", what, taken_at, rise_edge));
+    if (!seq_error[0] && seq_rdata[0] !== 32'h0)
+      error($sformatf("%s: STATUS reads %08x", what, seq_rdata[0]));
+    fabric_cycles(4);
+    check_reset_values(32'h0, what);
+  endtask
+
+  function automatic void idle_counts(string name);
+    $display("%s: %0d IDLE or BUSY data phases met by the fall, %0d right after an ERROR, %0d BUSY in all", name,
+             idle_at_fall, idle_after_error, busy_phases);
+    if (idle_at_fall == 0 || idle_after_error == 0 || busy_phases == 0)
+      error("no IDLE or BUSY data phase met by the fall or right after an ERROR, or no BUSY");
+  endfunction
+
+  // 24 IDLE and BUSY sequences, under the standard multiplexor or on a bus with this slave alone
+  task automatic reset_idle(bit mux, string name);
+    int errors_before = error_responses;
+    int expected = 0;
+    int dropped;
+
+    idle_at_fall = 0;
+    idle_after_error = 0;
+    busy_phases = 0;
+    bus_mux = mux;
+    standard_mux = mux;
+    for (int k = 0; k < 24; k++) begin
+      idle_case(k % 4, $sformatf("%s, case %0d, reset falling in cycle %0d",
+                                 mux ? "standard multiplexor" : "single slave", k, k % 4), dropped);
+      expected += dropped;
+    end
+    bus_mux = 1'b0;
+    standard_mux = 1'b0;
+    idle_counts(name);
+    count_errors(errors_before, expected, name);
+  endtask
+
   // several tests in one run
   string tests[$];
 
@@ -2433,6 +2552,7 @@ module mtu_top_tb;
     ret_ready_strict = 1'b1;
     strict_order = 1'b1;
     bus_mux = 1'b0;
+    standard_mux = 1'b0;
     done_expected = 0;
     completed_jobs = 0;
     request_total = 0;
@@ -2479,6 +2599,8 @@ module mtu_top_tb;
       "reset_entry": test_reset_entry();
       "reset_error_mux": test_reset_error_mux();
       "reset_error_single": test_reset_error_single();
+      "reset_idle_mux": reset_idle(1'b1, "reset_idle_mux");
+      "reset_idle_single": reset_idle(1'b0, "reset_idle_single");
       default: error($sformatf("unknown test %s", name));
     endcase
   endtask
