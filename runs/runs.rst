@@ -298,14 +298,24 @@ record beside this table.
    * - R7
      - mtu_top
      - 25e8727
-     - the current RTL, with the AHB-Lite error response, from synthesis in the flow of commit 25e8727 (15:04); placement saved at 16:24, the clock tree stage still running at 18:00, when the working session ended; nothing of it judged yet
+     - the RTL with the AHB-Lite error response, from synthesis in the flow of commit 25e8727; placement saved, then stopped in its clock tree stage when the working session ended; superseded by R8, whose RTL also answers IDLE and BUSY in reset; nothing of it judged
      - not reported
      - not reported
      - not reported
      - not reported
      - not routed
      - not reported
+   * - R8
+     - mtu_top
+     - 9567400
+     - the current RTL from synthesis in the flow of commit 55fc379 (netlist the same file as that of commit 9567400): placement, the tree stage and global route with their ``func``, ``shift`` and ``capture`` sessions; detailed route started at 22:37 (``top_route.rst``)
+     - -2.5 after the tree; +4.5 at global route after its functional session (flow's timing, SS)
+     - -9.2 after the tree; 0 at global route
+     - func +13.3 (slow) / +5.0 (fast), shift +14.0 / +10.0, capture +13.1 / +10.0 at global route
+     - 0
+     - not routed yet
+     - 24,578.0 at global route after the functional session
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6).
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, and R8).

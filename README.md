@@ -15,35 +15,39 @@ SRAM columns, the eight tiles, and the drains in the east strip.
 
 **Status.** `mtu_tile` is signed off: `signoff run signoff/mtu_tile.toml`
 gives SIGNOFF PASS on runs T4, R2 and T6 (RTL of commit 918582a, which the
-tile still has); T6 is the current flow's tile (commit a186e9e), routed to
-zero violations, and `check_floorplan.py` passed all 28 of its items on
-T6's final database. `mtu_top` is not signed off, and no top of the
-current RTL has been laid out. The current RTL (commit 25e8727) ends an
-AHB-Lite data phase that is open at a `fabric_clk` edge in reset with the
-ERROR response; the top's layout starts again from synthesis with it (run
-R7), which had saved its placement and was in its clock tree stage at
-the commit of these figures. The newest routed top, run R6,
-is of the RTL before that change (commit 9db8160): global route with the
-flow of commit 7ad54ae (no overflow, setup -5.5 ps at SS and hold met in
-`func`, `shift` and `capture` by the flow's own timing, 16,255 hold
-buffers), detailed route with the flow of commit a186e9e (five passes,
-35,297 to 0 violations, 3 h 29 min, 36.5 GB peak; `runs/top_route.rst`),
-then its ECO stage, which met setup and hold in all three modes at both
-corners by the flow's own timing on the extracted routed top (`func`:
-setup +11.6 ps SS, hold +9.0 ps SS and +5.0 ps FF after one threshold swap
-and 97 hold buffers). Its ECO route stopped in its third pass with the
-router's error DRT-1231 (a scan flop's SE pin without an access point,
-on a flop that no ECO session changed; cause not found), so it has no
-final report or GDS, and neither sign-off nor the floorplan check has
-judged a final top of it. The last routed top that sign-off's
-slack check judged, run E7 (flow of commit 2032668), met setup and hold in
-every mode and corner, but it came from six ECO rounds stacked on run R2's
-route (`flow/archive/e7/`), and its RTL predates the changes of the
-specification's RTL freeze section.
+tile still has), and again on T6's files at commit 55fc379; T6 is the
+current flow's tile (commit a186e9e), routed to zero violations, and
+`check_floorplan.py` passed all 28 of its items on T6's final database.
+`mtu_top` is not signed off, and no top of the current RTL has been laid
+out to its end. The current RTL (commit 9567400) ends a transfer whose
+AHB-Lite data phase is open at a `fabric_clk` edge in reset with the ERROR
+response, and IDLE and BUSY data phases at once with OKAY, in reset too.
+Its layout is run R8, from synthesis with the flow of commit 55fc379:
+placement, the clock tree stage (`func` setup -2.5 ps at SS, hold -21.9 ps
+SS and -40.0 ps FF, `shift` and `capture` met, 13,694 hold buffers) and
+global route with no overflow (`func` setup +4.5 ps at SS, hold +13.3 ps
+SS and +5.0 ps FF, 15,852 hold buffers), and its detailed route, which
+started at 22:37, was running at the commit of these figures. Its netlist is the same file
+as that of the current RTL (compared byte for byte). The newest routed top,
+run R6, is of the RTL before the AHB-Lite changes (commit 9db8160):
+detailed route with the flow of commit a186e9e (five passes, 35,297 to 0
+violations, 3 h 29 min, 36.5 GB peak; `runs/top_route.rst`), then its ECO
+stage, which met setup and hold in all three modes at both corners by the
+flow's own timing on the extracted routed top (`func`: setup +11.6 ps SS,
+hold +9.0 ps SS and +5.0 ps FF after one threshold swap and 97 hold
+buffers). Its ECO route stopped in its third pass with the router's error
+DRT-1231, which the ECO route of commit 55fc379 is changed to avoid (the route had cut
+23 nets' wires on their own pins at gcell lines; shown on a region copy of
+R6, not on the whole top), so R6 has no final report or GDS. The last
+routed top that sign-off's slack check judged, run E7 (flow of commit
+2032668), met setup and hold in every mode and corner, but it came from
+six ECO rounds stacked on run R2's route (`flow/archive/e7/`), and its RTL
+predates the changes of the specification's RTL freeze section.
 
 Figures in this file come from the runs named beside them; the newest are
-those of runs T6 and R6 at commit a186e9e, and of the benches at commit
-f05e9ac.
+those of run R8 (RTL of commit 9567400, flow of commit 55fc379), of the
+tile's sign-off run at commit 55fc379, and of the benches at commit
+0215397.
 
 ## Targets and results
 
@@ -54,9 +58,9 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6 |
-| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints: -5.5 ps at global route, -17.2 ps on the routed top's extraction before the ECO stage | E7; R6 |
-| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL on the routed top's extraction before the ECO stage, by the flow's constraints: -38.6 ps SS, -37.7 ps FF in `func` | E7; R6 |
-| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route 30.5 ps SS, 22.8 ps FF after the balance, estimated afresh (R5: 41.7 ps SS) | E7; R6 |
+| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints: +4.5 ps at global route; the RTL before, on R6's extracted route: -17.2 ps before its ECO stage, +11.6 ps after it | E7; R8; R6 |
+| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL by the flow's constraints at global route: +13.3 ps SS, +5.0 ps FF in `func`; the RTL before, on R6's extracted route: -38.6 ps SS, -37.7 ps FF before its ECO stage, +9.0 and +5.0 ps after it | E7; R8; R6 |
+| groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route after the balance 9.2 ps SS, 27.5 ps FF (R6: 30.5 ps SS, 22.8 ps FF) | E7; R8 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
 | latency, leaf port to tile output, 8 leaves | 12 cycles | 11 | tile testbench `latency` |
@@ -64,14 +68,14 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4, T6 / E7 |
-| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.61% by the flow's own count (R5 after the tree 5.04%) | T4, T6 / E7; R6 |
+| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.50% by the flow's own count after the functional session (R6: 6.61%) | T4, T6 / E7; R8 |
 | static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4, T6 |
 | static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
 | static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
 | scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%), all 32 flushed | E7 |
 | planned size, tile | 50,000 cells | 46,570 routed | T4 |
 | planned size, top's own logic | 200,000 cells | 101,722 with tiles and SRAMs | C2 |
-| router violations, top | none | 0 after five passes of the flow's detailed route; not yet through the ECO stage or sign-off's routing check | R6 |
+| router violations, top | none | RTL before: 0 after five passes of the flow's detailed route, not through an ECO route or sign-off's routing check; current RTL: detailed route not finished | R6; R8 |
 
 ## What is closed and what is open
 
@@ -79,13 +83,16 @@ Closed: the specification, interface and design review record (`doc/`); the
 RTL of both levels, with the changes after freeze that the specification
 lists (the drain's beat queue; the handshake port flops that no longer
 take a transfer at an edge while a reset pin is low, covered by
-`top:reset_entry`; and the AHB-Lite slave's ERROR response to a data phase
-open at an edge in a fabric reset, covered by `top:reset_error_mux` and
-`top:reset_error_single`, which fail on the RTL before it); the reference model; both testbenches with coverage and
-mutants above the bars (top: 724 of 724 lines, 317 of 317 branches, mutants
-28 of 30 and control 20 of 20 on commit 96933c8; on commit f05e9ac, with
-the error response, 100% of lines and branches, mutants 28 of 30 with the
-same two survivors and one proved equivalent, control 20 of 20);
+`top:reset_entry`; the AHB-Lite slave's ERROR response to a transfer whose
+data phase is open at an edge in a fabric reset, covered by
+`top:reset_error_mux` and `top:reset_error_single`; and its zero-wait OKAY
+to IDLE and BUSY data phases in reset, covered by `top:reset_idle_mux`,
+under a multiplexor that registers `ahb_hsel` at every address phase, and
+`top:reset_idle_single`; each of these tests fails on the RTL before its
+change); the reference model; both testbenches with coverage and mutants
+above the bars (top, on commit 0215397: 732 of 732 lines, 320 of 320
+branches, mutants 28 of 30 with the same two survivors as before and one
+proved equivalent, control 20 of 20);
 the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
 `capture`, and its views for the top; the project's own checks, each with a
 self-test that shows it failing on a bad input (`check_chains.py`,
@@ -102,26 +109,24 @@ in its ECO route and final report (`global_connect`), so the item can pass
 only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 25e8727): its layout (run R7) has
-  not reached global route, so it has no final database, GDS or sign-off
-  run. R6, of the RTL before, has been through its ECO stage, and its ECO
-  route stopped on the router's error DRT-1231 (`runs/top_route.rst`);
+- the top of the current RTL (commit 9567400): its layout, run R8, has
+  reached its detailed route, so it has no final database, GDS or sign-off run yet. The ECO
+  route with the change of commit 55fc379 has not run on a whole top, and
   the top's ECO route has not yet run to its end on any route of the
   current flow;
 - the floorplan check on the top's final database, which `make signoff`
   runs, and which has not run since no final top of the current flow
   exists (the tile's level passed on T6's final database);
 - the power-up case of the AHB-Lite slave's error response: its four
-  flops have no reset and settle in the first three `fabric_clk` edges of
+  flops have no reset and settle in the first four `fabric_clk` edges of
   the reset (Hexham-MTU interface, section Resets). `reset_xcheck.py`
-  judges `ahb_hreadyout` and `ahb_hresp` from the fourth edge; the top
-  bench starts those flops at 0, and no gate-level simulation with random
-  start values has run on them;
-- a reference AHB-Lite multiplexor that registers `ahb_hsel` whatever
-  `ahb_htrans` is: an IDLE transfer parked on the slave in reset waits on
-  its low `ahb_hreadyout` until the third edge after the release, where
-  AHB-Lite asks for a zero-wait OKAY. The bench's multiplexor model routes
-  only NONSEQ and SEQ transfers, so this case is not tested;
+  judges `ahb_hreadyout` and `ahb_hresp` from the fifth edge, with no
+  transfer presented; the top bench starts those flops at 0, and no
+  gate-level simulation with random start values has run on them;
+- a fall of `fabric_rst_n` within the synchronizer's delay before a
+  `fabric_clk` edge, which can start the ERROR response one cycle later:
+  the bench's pins never change that close to an edge, so that case is
+  not simulated;
 - sign-off's drc, routing and lvs checks on any top since R2 and E7 (R6's
   route left the router no violation, which sign-off has not yet judged);
 - sign-off's clock check, which cannot finish on the top within a working
@@ -130,8 +135,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   in part: it judges the spread of the groups' mean port-register arrivals
   at each corner, and neither single port registers nor clock slew, which
   no SDC limits (sign-off's last verdict, on R2, failed on both);
-- the ECO stage on the routed top (`flow/mtu_top/eco.tcl`), tried on R3's
-  route in its `func` and `shift` sessions, whose routes have not run;
+- the ECO stage's route on a whole top (`flow/mtu_top/eco_route.tcl`):
+  R6's stopped on DRT-1231, and the change that avoids it was shown only on
+  a region copy of R6's database (`runs/top_route.rst`);
 - surviving mutants that no port or register specified in the interface
   can show.
 
@@ -139,9 +145,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 times: the tile's detailed route 1 h 59 min at eight threads (T4) and
 2 h 41 min at fourteen, 41 minutes of it beside the top's route (T6); the
 tile's whole sign-off run 29 minutes at eight jobs (T6); the top
-from synthesis to the end of the global route stage about 3 hours (R6:
-floorplan and placement 52 min, the tree stage 42 min with its test sessions,
-global route 34 min and its sessions 54 min); the top's detailed
+from synthesis to the end of the global route stage about 3 hours (R8:
+2 h 54 min, of which placement 49 min, the tree stage 37 min with its test
+sessions, global route 30 min and its sessions 50 min); the top's detailed
 route 3 h 29 min to zero violations at fourteen threads, 28 minutes of it
 paused (R6); a whole sign-off run of the top 5.6 hours
 without its clock check (R2), which alone does not end in a session. The
