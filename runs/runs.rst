@@ -308,7 +308,7 @@ record beside this table.
    * - R8
      - mtu_top
      - 9567400
-     - the current RTL from synthesis in the flow of commit 55fc379 (netlist the same file as that of commit 9567400): placement, the tree stage and global route with their ``func``, ``shift`` and ``capture`` sessions; detailed route started at 22:37 (``top_route.rst``)
+     - the current RTL from synthesis in the flow of commit 55fc379 (netlist the same file as that of commit 9567400): placement, the tree stage and global route with their ``func``, ``shift`` and ``capture`` sessions; detailed route started at 22:37 and stopped in its first pass (80%, 9,268 violations) when the working session ended (``top_route.rst``)
      - -2.5 after the tree; +4.5 at global route after its functional session (flow's timing, SS)
      - -9.2 after the tree; 0 at global route
      - func +13.3 (slow) / +5.0 (fast), shift +14.0 / +10.0, capture +13.1 / +10.0 at global route

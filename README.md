@@ -27,7 +27,8 @@ placement, the clock tree stage (`func` setup -2.5 ps at SS, hold -21.9 ps
 SS and -40.0 ps FF, `shift` and `capture` met, 13,694 hold buffers) and
 global route with no overflow (`func` setup +4.5 ps at SS, hold +13.3 ps
 SS and +5.0 ps FF, 15,852 hold buffers), and its detailed route, which
-started at 22:37, was running at the commit of these figures. Its netlist is the same file
+started at 22:37, was in its first pass (80%, 9,268 violations) when the
+working session ended and stopped it. Its netlist is the same file
 as that of the current RTL (compared byte for byte). The newest routed top,
 run R6, is of the RTL before the AHB-Lite changes (commit 9db8160):
 detailed route with the flow of commit a186e9e (five passes, 35,297 to 0
@@ -110,7 +111,7 @@ only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top of the current RTL (commit 9567400): its layout, run R8, has
-  reached its detailed route, so it has no final database, GDS or sign-off run yet. The ECO
+  global route saved, and its detailed route was stopped in its first pass, so it has no final database, GDS or sign-off run yet. The ECO
   route with the change of commit 55fc379 has not run on a whole top, and
   the top's ECO route has not yet run to its end on any route of the
   current flow;
