@@ -110,8 +110,9 @@ in its ECO route and final report (`global_connect`), so the item can pass
 only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 9567400): its layout, run R8, has
-  global route saved, and its detailed route was stopped in its first pass, so it has no final database, GDS or sign-off run yet. The ECO
+- the top of the current RTL (commit 9567400): its layout, run R8, saved
+  its global route, and its detailed route was stopped in its first pass,
+  so it has no final database, GDS or sign-off run yet. The ECO
   route with the change of commit 55fc379 has not run on a whole top, and
   the top's ECO route has not yet run to its end on any route of the
   current flow;
