@@ -308,13 +308,23 @@ record beside this table.
    * - R8
      - mtu_top
      - 9567400
-     - the current RTL from synthesis in the flow of commit 55fc379 (netlist the same file as that of commit 9567400): placement, the tree stage and global route with their ``func``, ``shift`` and ``capture`` sessions; detailed route started at 22:37 and stopped in its first pass (80%, 9,268 violations) when the working session ended (``top_route.rst``)
+     - the current RTL from synthesis in the flow of commit 55fc379 (netlist the same file as that of commit 9567400): placement, the tree stage and global route with their ``func``, ``shift`` and ``capture`` sessions; a first detailed route stopped in its first pass when the working session ended (``top_route.rst``)
      - -2.5 after the tree; +4.5 at global route after its functional session (flow's timing, SS)
      - -9.2 after the tree; 0 at global route
      - func +13.3 (slow) / +5.0 (fast), shift +14.0 / +10.0, capture +13.1 / +10.0 at global route
      - 0
      - not routed yet
      - 24,578.0 at global route after the functional session
+   * - R8 route
+     - mtu_top
+     - 9567400
+     - R8's global route routed in detail at fourteen threads (flow of commit 55fc379), five passes to zero violations in 3 h 0 min, 39.5 GB peak; then the ECO stage's ``func``, ``shift`` and ``capture`` sessions with the tile's final views, and its ECO route (``top_route.rst``)
+     - -17.5 before the ECO stage; +3.5 after it (flow's timing, routed parasitics, SS)
+     - -801.4 before; 0 after
+     - -12.8 (slow), -8.1 (fast) before; ``func`` +5.1 / +5.0, ``shift`` +12.7 / +5.2, ``capture`` +5.1 / +5.0 after
+     - 0
+     - 0 (34,543, 2,180, 830, 22 and 0 violations)
+     - 175 hold buffers added in the ECO stage
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),

@@ -23,13 +23,17 @@ out to its end. The current RTL (commit 9567400) ends a transfer whose
 AHB-Lite data phase is open at a `fabric_clk` edge in reset with the ERROR
 response, and IDLE and BUSY data phases at once with OKAY, in reset too.
 Its layout is run R8, from synthesis with the flow of commit 55fc379:
-placement, the clock tree stage (`func` setup -2.5 ps at SS, hold -21.9 ps
-SS and -40.0 ps FF, `shift` and `capture` met, 13,694 hold buffers) and
-global route with no overflow (`func` setup +4.5 ps at SS, hold +13.3 ps
-SS and +5.0 ps FF, 15,852 hold buffers), and its detailed route, which
-started at 22:37, was in its first pass (80%, 9,268 violations) when the
-working session ended and stopped it. Its netlist is the same file
-as that of the current RTL (compared byte for byte). The newest routed top,
+placement, the clock tree stage, global route with no overflow (`func`
+setup +4.5 ps at SS, hold +13.3 ps SS and +5.0 ps FF, 15,852 hold
+buffers), a detailed route to zero violations in five passes (3 h 0 min
+at fourteen threads, 39.5 GB), and its ECO stage, which met setup and
+hold in all three modes at both corners by the flow's own timing on the
+extracted routed top (`func`: setup -17.5 ps SS before it, +3.5 ps after
+it; hold -12.8 ps SS and -8.1 ps FF before, +5.1 and +5.0 ps after, with
+173 hold buffers). Its ECO route, which started at 06:10, had not ended
+when the working session did, so R8 has no final database, GDS or
+sign-off run yet. Its netlist is the same file as that of the current RTL
+(compared byte for byte). The newest routed top,
 run R6, is of the RTL before the AHB-Lite changes (commit 9db8160):
 detailed route with the flow of commit a186e9e (five passes, 35,297 to 0
 violations, 3 h 29 min, 36.5 GB peak; `runs/top_route.rst`), then its ECO
@@ -59,8 +63,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6 |
-| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints: +4.5 ps at global route; the RTL before, on R6's extracted route: -17.2 ps before its ECO stage, +11.6 ps after it | E7; R8; R6 |
-| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL by the flow's constraints at global route: +13.3 ps SS, +5.0 ps FF in `func`; the RTL before, on R6's extracted route: -38.6 ps SS, -37.7 ps FF before its ECO stage, +9.0 and +5.0 ps after it | E7; R8; R6 |
+| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints on R8's extracted route: -17.5 ps before its ECO stage, +3.5 ps after it | E7; R8 |
+| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL by the flow's constraints on R8's extracted route: -12.8 ps SS, -8.1 ps FF in `func` before its ECO stage, after it +5.1 and +5.0 ps (`func`), +12.7 and +5.2 ps (`shift`), +5.1 and +5.0 ps (`capture`) | E7; R8 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route after the balance 9.2 ps SS, 27.5 ps FF (R6: 30.5 ps SS, 22.8 ps FF) | E7; R8 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
@@ -76,7 +80,7 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%), all 32 flushed | E7 |
 | planned size, tile | 50,000 cells | 46,570 routed | T4 |
 | planned size, top's own logic | 200,000 cells | 101,722 with tiles and SRAMs | C2 |
-| router violations, top | none | RTL before: 0 after five passes of the flow's detailed route, not through an ECO route or sign-off's routing check; current RTL: detailed route not finished | R6; R8 |
+| router violations, top | none | 0 after five passes of the flow's detailed route (34,543, 2,180, 830, 22, 0), before the ECO route; not judged by sign-off's routing check | R8 |
 
 ## What is closed and what is open
 
@@ -110,12 +114,12 @@ in its ECO route and final report (`global_connect`), so the item can pass
 only on a final database, which the top does not have yet.
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 9567400): its layout, run R8, saved
-  its global route, and its detailed route was stopped in its first pass,
-  so it has no final database, GDS or sign-off run yet. The ECO
-  route with the change of commit 55fc379 has not run on a whole top, and
-  the top's ECO route has not yet run to its end on any route of the
-  current flow;
+- the top of the current RTL (commit 9567400): its layout, run R8, was
+  routed in detail to zero violations and met timing at the end of its
+  ECO stage's sessions by the flow's own timing, and its ECO route had
+  not ended when the working session did, so it has no final database,
+  GDS or sign-off run yet. The top's ECO route, with the change of commit
+  55fc379, has not yet run to its end on any route of the current flow;
 - the floorplan check on the top's final database, which `make signoff`
   runs, and which has not run since no final top of the current flow
   exists (the tile's level passed on T6's final database);
@@ -138,8 +142,10 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   at each corner, and neither single port registers nor clock slew, which
   no SDC limits (sign-off's last verdict, on R2, failed on both);
 - the ECO stage's route on a whole top (`flow/mtu_top/eco_route.tcl`):
-  R6's stopped on DRT-1231, and the change that avoids it was shown only on
-  a region copy of R6's database (`runs/top_route.rst`);
+  R6's stopped on DRT-1231, and the change that avoids it was shown on a
+  region copy of R6's database (`runs/top_route.rst`); on R8 it destroyed
+  17 such nets' wires, and R8's ECO route had not ended when the working
+  session did;
 - surviving mutants that no port or register specified in the interface
   can show.
 
@@ -150,8 +156,8 @@ tile's whole sign-off run 29 minutes at eight jobs (T6); the top
 from synthesis to the end of the global route stage about 3 hours (R8:
 2 h 54 min, of which placement 49 min, the tree stage 37 min with its test
 sessions, global route 30 min and its sessions 50 min); the top's detailed
-route 3 h 29 min to zero violations at fourteen threads, 28 minutes of it
-paused (R6); a whole sign-off run of the top 5.6 hours
+route 3 h 0 min to zero violations at fourteen threads (R8), and its ECO
+stage's extraction and three sessions 27 minutes (R8); a whole sign-off run of the top 5.6 hours
 without its clock check (R2), which alone does not end in a session. The
 two detailed routes take 20 and up to 48 GB, so they cannot run side by
 side, and the routers and the top's sign-off set the time.
