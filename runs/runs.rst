@@ -318,7 +318,7 @@ record beside this table.
    * - R8 route
      - mtu_top
      - 9567400
-     - R8's global route routed in detail at fourteen threads (flow of commit 55fc379), five passes to zero violations in 3 h 0 min, 39.5 GB peak; then the ECO stage's ``func``, ``shift`` and ``capture`` sessions with the tile's final views, and its ECO route (``top_route.rst``)
+     - R8's global route routed in detail at fourteen threads (flow of commit 55fc379), five passes to zero violations in 3 h 0 min, 39.5 GB peak; then the ECO stage's ``func``, ``shift`` and ``capture`` sessions with the tile's final views, and its ECO route, stopped in its fourth pass (2,905, 806 and 783 violations after the first three) by the end of the working session (``top_route.rst``)
      - -17.5 before the ECO stage; +3.5 after it (flow's timing, routed parasitics, SS)
      - -801.4 before; 0 after
      - -12.8 (slow), -8.1 (fast) before; ``func`` +5.1 / +5.0, ``shift`` +12.7 / +5.2, ``capture`` +5.1 / +5.0 after

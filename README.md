@@ -30,8 +30,9 @@ at fourteen threads, 39.5 GB), and its ECO stage, which met setup and
 hold in all three modes at both corners by the flow's own timing on the
 extracted routed top (`func`: setup -17.5 ps SS before it, +3.5 ps after
 it; hold -12.8 ps SS and -8.1 ps FF before, +5.1 and +5.0 ps after, with
-173 hold buffers). Its ECO route, which started at 06:10, had not ended
-when the working session did, so R8 has no final database, GDS or
+173 hold buffers). Its ECO route (2,905, 806 and 783 violations after
+its first three passes, 40.6 GB) was in its fourth pass when the working
+session ended and stopped it, so R8 has no final database, GDS or
 sign-off run yet. Its netlist is the same file as that of the current RTL
 (compared byte for byte). The newest routed top,
 run R6, is of the RTL before the AHB-Lite changes (commit 9db8160):
@@ -116,8 +117,8 @@ only on a final database, which the top does not have yet.
 Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top of the current RTL (commit 9567400): its layout, run R8, was
   routed in detail to zero violations and met timing at the end of its
-  ECO stage's sessions by the flow's own timing, and its ECO route had
-  not ended when the working session did, so it has no final database,
+  ECO stage's sessions by the flow's own timing, and its ECO route was
+  stopped in its fourth pass by the end of the working session, so it has no final database,
   GDS or sign-off run yet. The top's ECO route, with the change of commit
   55fc379, has not yet run to its end on any route of the current flow;
 - the floorplan check on the top's final database, which `make signoff`
@@ -144,8 +145,8 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
 - the ECO stage's route on a whole top (`flow/mtu_top/eco_route.tcl`):
   R6's stopped on DRT-1231, and the change that avoids it was shown on a
   region copy of R6's database (`runs/top_route.rst`); on R8 it destroyed
-  17 such nets' wires, and R8's ECO route had not ended when the working
-  session did;
+  17 such nets' wires, and R8's ECO route passed its third pass without
+  DRT-1231 (783 violations) and was stopped in its fourth;
 - surviving mutants that no port or register specified in the interface
   can show.
 
