@@ -225,10 +225,13 @@ job control run on ``scan_clk0``.
 Port budgets
 ~~~~~~~~~~~~
 
-Every port of ``mtu_top`` is registered inside the top, so a budget is the
-time that the chip may spend outside it. A budget counts from the mean
-clock arrival at the top's registers, not from the clock port, so the
-chip's paths must allow for the top's insertion delay. In E7 the groups'
+Every port of ``mtu_top`` is registered inside the top, as the Hexham-MTU
+interface defines it in its opening (``ahb_hreadyout`` and ``ahb_hresp``
+pass a few gates after their flip-flops, and the top's own timing includes
+those gates), so a budget is the time that the chip may spend outside it.
+A budget counts from the mean clock arrival at the top's registers, not
+from the clock port, so the chip's paths must allow for the top's
+insertion delay. In E7 the groups'
 mean port-register arrivals of ``core_clk`` lie between 752.4 and 774.9 ps
 at the slow corner (estimate, since the SRAMs' and tiles' clock pins load
 the same trees). The constraints drive every input from a

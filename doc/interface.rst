@@ -4,7 +4,9 @@ Hexham-MTU interface
 This document gives what is seen at the ports and registers of ``mtu_top``
 and of the hardened tile ``mtu_tile``. It is written to verify from. Times
 are in cycles of the clock named. A registered output is driven straight
-from a flip-flop. A registered input reaches only flip-flops, through no
+from a flip-flop, except ``ahb_hreadyout`` and ``ahb_hresp``, which are
+driven from flip-flops of the AHB-Lite slave through a few gates and from
+no input. A registered input reaches only flip-flops, through no
 more logic than a load enable or an address decode, and never reaches an
 output without passing a flip-flop.
 
@@ -26,7 +28,8 @@ Top level ports
 
 All channel ports are on ``core_clk`` and are packed over the four channels,
 channel ``c`` in the ``c``-th slice (for example ``rd_req_addr[40c+39:40c]``).
-Every top port is registered inside ``mtu_top``.
+Every top port is registered inside ``mtu_top``, as the opening of this
+document defines it.
 
 .. list-table::
    :header-rows: 1

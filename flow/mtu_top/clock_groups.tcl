@@ -99,7 +99,9 @@ proc arrival_spread {pin_names} {
 
 # Registers that capture an input port or launch an output port, found
 # through port buffers and hold delay cells only, since every top port is
-# registered
+# registered. The flops behind ahb_hreadyout and ahb_hresp, which reach
+# their ports through a few gates, are not found: the walk stops at those
+# gates.
 proc port_register_pins {} {
   set block [ord::get_db_block]
   set names [dict create]
