@@ -325,7 +325,27 @@ record beside this table.
      - 0
      - 0 (34,543, 2,180, 830, 22 and 0 violations)
      - 175 hold buffers added in the ECO stage
+   * - R9 tile
+     - mtu_tile
+     - 918582a
+     - the tile rebuilt from an empty build on a new machine with the flow of commit 55fc379, placed at six threads, routed at fourteen, final views for the top; sign-off SIGNOFF PASS with figures equal to T4's; floorplan check 28 of 28 on the final database (``tile_route.rst``)
+     - +81.8 (sign-off, every mode and corner)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (24,753, 3,361, 2,526, 40, 9, 9 and 0 violations, as T4 and T6)
+     - 9,390
+   * - R9
+     - mtu_top
+     - 9567400
+     - R8 rebuilt from an empty build on a new machine (flow of commit 55fc379): synthesis to global route with its ``func``, ``shift`` and ``capture`` sessions, every figure read equal to R8's; floorplan check 62 of 63 on the placed and global route databases; detailed route not started (``top_route.rst``)
+     - -2.5 after the tree; +4.5 at global route after its functional session (flow's timing, SS)
+     - -9.2 after the tree; 0 at global route
+     - func +13.3 (slow) / +5.0 (fast), shift +14.0 / +10.0, capture +13.1 / +10.0 at global route
+     - 0
+     - not routed in detail
+     - 24,578.0 at global route after the functional session
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
-``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, and R8).
+``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6, R9's tile), ``top_cts.rst`` (C1),
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, R8 and R9).

@@ -233,3 +233,34 @@ pass only on a final database::
     PASS  placement: every instance placed     109213 of 109213
     PASS  placement: supply pins connected     0 VDD or VSS pins off their net
     28 passed, 0 failed
+
+Run R9's tile: the tile rebuilt again
+-------------------------------------
+
+The tile was rebuilt from an empty ``build/`` on a new machine, with the
+tile's RTL of commit 918582a and the flow of commit 55fc379, for run R9 of
+the top (``make tile-views-cts TILE_PLACE_CORES=6``, then ``make
+tile-views``): synthesis and placement 01:44 to 02:21, the tree stage and
+its views to 02:36, and the route, final stage and final views to 05:42,
+with the top's placement, tree and global route stages beside it on four
+to eight threads. The router's passes at fourteen threads left 24,753,
+3,361, 2,526, 40, 9, 9 and 0 violations, T4's and T6's sequence, in 2 h
+33 min with a peak of 22.9 GB.
+
+``signoff run signoff/mtu_tile.toml -j 8`` on these files gave SIGNOFF
+PASS in 20 minutes, and its record check found every main figure equal to
+T4's::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=9389.8 wire_length_um=3.4318e+05 power_mw=20.54
+             period_ns=1.25 setup_slack_ns=0.081761 hold_slack_ns=0.007029 ...
+    SIGNOFF PASS mtu_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+``check_floorplan.py --level mtu_tile`` on this final database
+(``6_final.odb``) passed 28 of 28 items, as on T6's. A first call on a
+copy of the database in another folder failed its outline item, which
+reads the floorplan report beside the build, and was run again in place::
+
+    PASS  keep-outs: M6 bands evenly spaced    15 bands of 29 to 29 tracks, pitch 5.376 um (spread 0.000 um)
+    PASS  placement: supply pins connected     0 VDD or VSS pins off their net
+    28 passed, 0 failed

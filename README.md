@@ -15,45 +15,37 @@ SRAM columns, the eight tiles, and the drains in the east strip.
 
 **Status.** `mtu_tile` is signed off: `signoff run signoff/mtu_tile.toml`
 gives SIGNOFF PASS on runs T4, R2 and T6 (RTL of commit 918582a, which the
-tile still has), and again on T6's files at commit 55fc379; T6 is the
-current flow's tile (commit a186e9e), routed to zero violations, and
-`check_floorplan.py` passed all 28 of its items on T6's final database.
-`mtu_top` is not signed off, and no top of the current RTL has been laid
-out to its end. The current RTL (commit 9567400) ends a transfer whose
-AHB-Lite data phase is open at a `fabric_clk` edge in reset with the ERROR
-response, and IDLE and BUSY data phases at once with OKAY, in reset too.
-Its layout is run R8, from synthesis with the flow of commit 55fc379:
-placement, the clock tree stage, global route with no overflow (`func`
-setup +4.5 ps at SS, hold +13.3 ps SS and +5.0 ps FF, 15,852 hold
-buffers), a detailed route to zero violations in five passes (3 h 0 min
-at fourteen threads, 39.5 GB), and its ECO stage, which met setup and
-hold in all three modes at both corners by the flow's own timing on the
-extracted routed top (`func`: setup -17.5 ps SS before it, +3.5 ps after
-it; hold -12.8 ps SS and -8.1 ps FF before, +5.1 and +5.0 ps after, with
-173 hold buffers). Its ECO route (2,905, 806 and 783 violations after
-its first three passes, 40.6 GB) was in its fourth pass when the working
-session ended and stopped it, so R8 has no final database, GDS or
-sign-off run yet. Its netlist is the same file as that of the current RTL
-(compared byte for byte). The newest routed top,
-run R6, is of the RTL before the AHB-Lite changes (commit 9db8160):
-detailed route with the flow of commit a186e9e (five passes, 35,297 to 0
-violations, 3 h 29 min, 36.5 GB peak; `runs/top_route.rst`), then its ECO
-stage, which met setup and hold in all three modes at both corners by the
-flow's own timing on the extracted routed top (`func`: setup +11.6 ps SS,
-hold +9.0 ps SS and +5.0 ps FF after one threshold swap and 97 hold
-buffers). Its ECO route stopped in its third pass with the router's error
-DRT-1231, which the ECO route of commit 55fc379 is changed to avoid (the route had cut
-23 nets' wires on their own pins at gcell lines; shown on a region copy of
-R6, not on the whole top), so R6 has no final report or GDS. The last
-routed top that sign-off's slack check judged, run E7 (flow of commit
-2032668), met setup and hold in every mode and corner, but it came from
-six ECO rounds stacked on run R2's route (`flow/archive/e7/`), and its RTL
-predates the changes of the specification's RTL freeze section.
+tile still has), again on T6's files at commit 55fc379, and on run R9's
+tile, rebuilt from an empty build on a new machine at commit 002a9d8 with
+every sign-off figure equal to T4's; T6 is the current flow's tile (commit
+a186e9e), routed to zero violations, and `check_floorplan.py` passed all
+28 of its items on T6's and on R9's final databases.
+`mtu_top` is not signed off. No top of the current RTL (commit 9567400)
+has reached a final database, GDS or sign-off run, so the four reset mends
+of the specification's RTL freeze section, which the open list below
+names, are in no laid-out top yet. The last finished top is run E7: RTL of
+commit 062fb14 with the flow of commit 2032668, made by six ECO rounds
+stacked on run R2's route (`flow/archive/e7/`); its RTL predates the
+freeze changes, so it holds none of the four mends. The current RTL's
+layout, run R8 with the flow of commit 55fc379, went from synthesis
+through global route with no overflow, a detailed route to zero violations
+and the ECO stage's sessions, which met setup and hold in all three modes
+at both corners by the flow's own timing on the extracted route (`func`
+setup +3.5 ps SS, hold +5.1 ps SS and +5.0 ps FF); its ECO route was
+stopped in its fourth pass, and its build was lost with the machine it ran
+on. Run R9 rebuilt R8 from an empty build with the same RTL and flow
+and repeated every figure of R8 that it read up to its global route
+(placement +53.3 ps with ideal clocks; after the global route stage's
+functional session setup +4.5 ps SS, hold +13.3 ps SS and +5.0 ps FF, no
+overflow), where it stopped: its detailed route, ECO stage, ECO route,
+final stage and the top's sign-off take longer than one working session
+together (on R8 and R2 about 3 h, 0.5 h, over 2.5 h and 5.6 h), so they
+were not started, and the top needs a build that outlasts a session.
 
 Figures in this file come from the runs named beside them; the newest are
-those of run R8 (RTL of commit 9567400, flow of commit 55fc379), of the
-tile's sign-off run at commit 55fc379, and of the benches at commit
-0215397.
+those of run R9 (RTL of commit 9567400, flow of commit 55fc379, run at
+commit 002a9d8: the tile to sign-off, the top to global route), of run R8
+beyond global route, and of the benches at commit 0215397.
 
 ## Targets and results
 
@@ -62,8 +54,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 
 | target (Hexham-MTU requirements, Targets) | limit | measured | run |
 |---|---|---|---|
-| core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6 |
-| hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6 |
+| core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6, R9 |
+| hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6, R9 |
 | core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints on R8's extracted route: -17.5 ps before its ECO stage, +3.5 ps after it | E7; R8 |
 | hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL by the flow's constraints on R8's extracted route: -12.8 ps SS, -8.1 ps FF in `func` before its ECO stage, after it +5.1 and +5.0 ps (`func`), +12.7 and +5.2 ps (`shift`), +5.1 and +5.0 ps (`capture`) | E7; R8 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route after the balance 9.2 ps SS, 27.5 ps FF (R6: 30.5 ps SS, 22.8 ps FF) | E7; R8 |
@@ -73,8 +65,11 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | coverage, lines and branches, both levels | 90% | 100% (three reasoned exclusions at the top) | `signoff` coverage |
 | tile outline | 2.5:1 at 52% (16,800 to 17,100 um2) | 203.90 x 83.16 um, 16,956 um2, 51.9% at the floorplan | T3, T4 |
 | M6 tracks kept free over the tile | one third | 33.5% of the outline | T4 |
+| top channels between tiles (`check_floorplan.py`) | 10 um at most | not checked on a final top; 9.960 um on the current RTL's placement | R9 |
+| top pins: read-return on the west edge, write on the east, AHB-Lite on the north (`check_floorplan.py`) | every port on its edge | not checked on a final top; every port on its edge on the current RTL's placement | R9 |
+| top: signals route to M7, M8 and M9 carry power only (`check_floorplan.py`: routing layers, signal pins, supply pins) | as stated | not checked on a final top; on the current RTL's placement the layer items pass, and 326 supply pins of wire buffers are off their net, which the flow joins only in its ECO route and final stage | R9 |
 | SLVT share, tile / top | 28% of cells | 11.3% / 8.7% | T4, T6 / E7 |
-| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.50% by the flow's own count after the functional session (R6: 6.61%) | T4, T6 / E7; R8 |
+| hold buffers, tile / top (`check_cells.py`) | 8% / 10% of cell area | 1.85% / 9.37%; top at global route 6.50% by the flow's own count after the functional session (R6: 6.61%) | T4, T6 / E7; R8, R9 |
 | static IR drop at 1.25 x power, tile (`ir_maps.py`) | 0.4% (0.5% at 1.25 x) | functional 0.384% VDD, 0.401% VSS; shift 0.257% VDD, 0.248% VSS | T4, T6 |
 | static IR drop at 1.25 x power, top (`ir_maps.py`, estimate) | 2.0% (2.5% at 1.25 x) | functional 1.993% VDD, 1.742% VSS; shift 2.209% VDD, 2.137% VSS | E7 |
 | static IR drop at 1.25 x power, both levels at the worst point (`ir_maps.py`, estimate) | 3% | functional 1.993% VDD; shift 2.209% VDD | T4, E7 |
@@ -86,44 +81,47 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 ## What is closed and what is open
 
 Closed: the specification, interface and design review record (`doc/`); the
-RTL of both levels, with the changes after freeze that the specification
-lists (the drain's beat queue; the handshake port flops that no longer
-take a transfer at an edge while a reset pin is low, covered by
-`top:reset_entry`; the AHB-Lite slave's ERROR response to a transfer whose
-data phase is open at an edge in a fabric reset, covered by
-`top:reset_error_mux` and `top:reset_error_single`; and its zero-wait OKAY
-to IDLE and BUSY data phases in reset, covered by `top:reset_idle_mux`,
-under a multiplexor that registers `ahb_hsel` at every address phase, and
-`top:reset_idle_single`; each of these tests fails on the RTL before its
-change); the reference model; both testbenches with coverage and mutants
-above the bars (top, on commit 0215397: 732 of 732 lines, 320 of 320
-branches, mutants 28 of 30 with the same two survivors as before and one
-proved equivalent, control 20 of 20);
-the tile from RTL to GDS with its whole sign-off in `func`, `shift` and
-`capture`, and its views for the top; the project's own checks, each with a
-self-test that shows it failing on a bad input (`check_chains.py`,
-`check_cells.py`, `check_clocks.tcl`, `flat_timing.py`, `ir_maps.py`,
-`scan_flush.py`, `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
-`make signoff` runs `check_floorplan.py` on both final databases, which
-covers the top's floorplan targets that sign-off does not measure
-(channels between tiles, pin edges, M8 and M9 for power only). On T6's
-final tile database its tile level passed 28 of 28 items. On R6's
-placement its top level passed 62 of 63 items. The miss was 306 supply
-pins of placement's wire buffers, and after the tree 26,842 pins of the
-buffers added since placement: the flow joins them to the supply nets only
-in its ECO route and final report (`global_connect`), so the item can pass
-only on a final database, which the top does not have yet.
+RTL of both levels with the changes after freeze that the specification
+lists, each change with a top bench test that fails on the RTL before it
+(its layout is open, below); the reference model; both testbenches with
+coverage and mutants above the bars (top, on commit 0215397: 732 of 732
+lines, 320 of 320 branches, mutants 28 of 30 with the same two survivors
+as before and one proved equivalent, control 20 of 20); the tile from RTL
+to GDS with its whole sign-off in `func`, `shift` and `capture`, and its
+views for the top; the project's own checks, each with a self-test that
+shows it failing on a bad input (`check_chains.py`, `check_cells.py`,
+`check_clocks.tcl`, `flat_timing.py`, `ir_maps.py`, `scan_flush.py`,
+`reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 9567400): its layout, run R8, was
-  routed in detail to zero violations and met timing at the end of its
-  ECO stage's sessions by the flow's own timing, and its ECO route was
-  stopped in its fourth pass by the end of the working session, so it has no final database,
-  GDS or sign-off run yet. The top's ECO route, with the change of commit
-  55fc379, has not yet run to its end on any route of the current flow;
-- the floorplan check on the top's final database, which `make signoff`
-  runs, and which has not run since no final top of the current flow
-  exists (the tile's level passed on T6's final database);
+- the top of the current RTL (commit 9567400): no final database, GDS or
+  sign-off run (see Status). Until one exists, these mends of the RTL are
+  in no laid-out top:
+  1. IDLE and BUSY transfers to the AHB-Lite slave end at once with OKAY
+     in a fabric reset, where they used to stall the bus until after the
+     reset (`top:reset_idle_mux`, `top:reset_idle_single`);
+  2. an AHB-Lite transfer taken while `fabric_rst_n` is low ends with the
+     ERROR response and writes nothing (`top:reset_error_mux`,
+     `top:reset_error_single`);
+  3. an AHB-Lite access whose data phase meets the fall of `fabric_rst_n`
+     ends with the ERROR response, where it was held through the reset and
+     lost (same tests);
+  4. the handshake port flops take no transfer at a `core_clk` edge while
+     `core_rst_n` is low (`top:reset_entry`);
+- the top's floorplan targets on a final top: `make signoff` runs
+  `check_floorplan.py` on both final databases, for the targets that
+  sign-off does not measure (channels between tiles, pin edges, M8 and M9
+  for power only). Its tile level passed 28 of 28 items on T6's and R9's
+  final databases; its top level has run on placed, tree and global route
+  databases only (R9's placement and global route of the current RTL: 62
+  of 63 items each), where the item on buffers' supply pins cannot pass,
+  since the flow joins them to the supply nets in its ECO route and final
+  report (R9: 326 pins of placement's wire buffers, 32,676 at global
+  route);
+- the ECO stage's route (`flow/mtu_top/eco_route.tcl`) has not run to its
+  end on a whole top of the current flow: R8's passed its third pass
+  without the router's error DRT-1231, which the flow of commit 55fc379
+  avoids, and was stopped in its fourth;
 - the power-up case of the AHB-Lite slave's error response: its four
   flops have no reset and settle in the first four `fabric_clk` edges of
   the reset (Hexham-MTU interface, section Resets). `reset_xcheck.py`
@@ -134,26 +132,23 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   `fabric_clk` edge, which can start the ERROR response one cycle later:
   the bench's pins never change that close to an edge, so that case is
   not simulated;
-- sign-off's drc, routing and lvs checks on any top since R2 and E7 (R6's
-  route left the router no violation, which sign-off has not yet judged);
+- sign-off's drc, routing and lvs checks, which last judged a top on R2 and
+  E7;
 - sign-off's clock check, which cannot finish on the top within a working
   session (on E7 its first of nine audit sessions alone took 2 h 35 min):
   its row starts with `tool:`, and `check_clocks.tcl` stands in for it only
   in part: it judges the spread of the groups' mean port-register arrivals
   at each corner, and neither single port registers nor clock slew, which
   no SDC limits (sign-off's last verdict, on R2, failed on both);
-- the ECO stage's route on a whole top (`flow/mtu_top/eco_route.tcl`):
-  R6's stopped on DRT-1231, and the change that avoids it was shown on a
-  region copy of R6's database (`runs/top_route.rst`); on R8 it destroyed
-  17 such nets' wires, and R8's ECO route passed its third pass without
-  DRT-1231 (783 violations) and was stopped in its fourth;
 - surviving mutants that no port or register specified in the interface
   can show.
 
 `make signoff` cannot finish in six hours on this machine. Measured stage
 times: the tile's detailed route 1 h 59 min at eight threads (T4) and
-2 h 41 min at fourteen, 41 minutes of it beside the top's route (T6); the
-tile's whole sign-off run 29 minutes at eight jobs (T6); the top
+2 h 41 min at fourteen, 41 minutes of it beside the top's route (T6), and
+2 h 33 min at fourteen beside the top's stages up to global route (R9);
+the tile's whole sign-off run 29 minutes at eight jobs (T6) and 20 (R9);
+the top
 from synthesis to the end of the global route stage about 3 hours (R8:
 2 h 54 min, of which placement 49 min, the tree stage 37 min with its test
 sessions, global route 30 min and its sessions 50 min); the top's detailed
