@@ -21,12 +21,12 @@ mtu_top,bench_sustained_rate,3.298
 mtu_top,bench_workload_end_ns,3418
 mtu_top,bench_workload_rate,3.837
 mtu_top,bench_workload_start_ns,749
-mtu_top,cell_area_um2,23524.9
+mtu_top,cell_area_um2,24637
 mtu_top,core_area_um2,222772
 mtu_top,die_area_um2,227309
-mtu_top,excepted_endpoints,1088
+mtu_top,excepted_endpoints,1136
 mtu_top,exceptions,20
-mtu_top,hold_slack_ns,-0.077808
+mtu_top,hold_slack_ns,-0.000323
 mtu_top,max_delays_ns,1.25
 mtu_top,period_ns,1.25
 mtu_top,power_mw,401.255

@@ -107,13 +107,6 @@ modes = ["func"]
 reason = "the result code is held while result_req is high; the host reads it only with the synchronized request (result_taken)"
 
 [[crossing]]
-scheme = "other"
-from = ["ahb_regs.ahb_hrdata"]
-to = ["tile[*].unit.scan_in"]
-modes = ["func"]
-reason = "a scan path: the top flop ends a top segment of a scan chain, and the tile reads scan_in only while scan_en is 1, which the functional mode holds at 0; the scan shift simulation covers it"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["core_reset_sync.stage1", "core_reset_sync.stage2"]

@@ -15,9 +15,11 @@ proc group_mux {group} {
 }
 
 # Everything below one group mux: the clock pins of its registers and macros,
-# and the nets of its tree, walked through buffers, inverters and clock gates.
-# Names come in the timer's form, without the database's escapes.
-proc group_tree {group} {
+# and the nets of its tree, walked through the cells whose master matches
+# the pattern through (buffers, inverters and clock gates unless given); a
+# cell that doesn't match counts as a sink. Names come in the timer's form,
+# without the database's escapes.
+proc group_tree {group {through {^(BUF|INV|ICG|HB|CKINV)}}} {
   set mux [group_mux $group]
   set sinks {}
   set macros {}
@@ -36,7 +38,7 @@ proc group_tree {group} {
       set name [pin_name $iterm]
       if {[$master isBlock]} {
         lappend macros $name
-      } elseif {[regexp {^(BUF|INV|ICG|HB|CKINV)} [$master getName]]} {
+      } elseif {[regexp $through [$master getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend pending [$out getNet]
@@ -391,10 +393,13 @@ proc isolate_registers {group master} {
   return $count
 }
 
-# Every net of a group's tree, with its driver's arrival at the slow corner
-# and its driver's place
+# The nets of a group's tree that carry the group's clock itself, with each
+# driver's arrival at the slow corner and its place: the mux's output and
+# every net below it through buffers and delay cells alone. A net behind a
+# clock gate carries a gated clock, and one behind an inverter the other
+# edge, so neither is a tap: a macro hung there would change its function.
 proc group_taps {group} {
-  lassign [group_tree $group] sinks macros nets
+  lassign [group_tree $group {^(BUF|HB)}] sinks macros nets
   set taps {}
   foreach net $nets {
     set driver [$net getFirstOutput]

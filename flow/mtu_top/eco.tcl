@@ -55,19 +55,31 @@ set masters [read_start_masters $::env(RESULTS_DIR)/5_4_eco_start_masters.txt]
 remove_fillers
 
 # Repair
-# Functional setup goes first, then hold at both corners. The test modes
-# repair hold alone and keep off the nets near functional setup
+# Functional slew goes first, then setup, then hold at both corners. The
+# test modes repair hold alone and keep off the nets near functional setup
 # that the functional session wrote, with the larger delay cells barred.
+#
+# Sign-off times the top after the ECO's own route, from its own
+# extraction, while the nets that a repair here changes are timed on
+# placement estimates until that route draws them. Against the same
+# layout's timing here, sign-off of the top of commit 4862bc5 read setup
+# 25.6 ps worse (func, SS: -22.1 ps where this stage had ended at +3.5 ps
+# on run R8), hold 5.4 ps worse (-0.3 ps SS against +5.1 ps) and slew up to
+# 26% over the 0.32 ns limit (0.4024 ns at FF on scan_en and repeater
+# inputs). The repairs therefore aim past the limits by margins that cover
+# those gaps: setup 30 ps, hold 10 ps, slew 30% (224 ps) and capacitance 10%.
+set eco_setup_margin 30
+set eco_hold_margin 10
 if {$mode eq "func"} {
-  repair_design_helper
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 200 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_design -slew_margin 30 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations 200 -verbose
+  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
   write_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt [setup_path_nets $::env(MTU_PROTECT_MARGIN) 50000]
 } else {
   set protected [read_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt]
   protect_nets $protected
   set_dont_use $::env(MTU_TEST_DONT_USE)
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
   release_nets $protected
 }
 report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
