@@ -346,6 +346,27 @@ record beside this table.
      - not routed in detail
      - 24,578.0 at global route after the functional session
 
+   * - R10
+     - mtu_top
+     - 9567400
+     - ``make signoff`` on a clean checkout of commit 4862bc5 (flow of commit 55fc379), made on other machines: the first final database, GDS and sign-off run of the current RTL's top; sign-off failed on equiv, gatesim, power, ir, crossings, electrical, slack and record outside the pending list (``top_route.rst``); its database and its other verdicts are not on this machine
+     - -22.1 (sign-off, ``func``, SS; 87 endpoints)
+     - -671.5 (sign-off, ``func``, SS)
+     - -0.32 (SS), -0.012 (FF), sign-off, ``func``, one endpoint each
+     - not known here
+     - not known here
+     - 24,637 (sign-off)
+   * - R11
+     - mtu_top
+     - 9567400
+     - the current RTL from an empty build on this machine with the flow of commit 3489197 (SRAMs on ungated taps): tile to its tree views, top through placement, the tree stage and global route with its ``func``, ``shift`` and ``capture`` sessions; sign-off's equiv, crossings and gatesim passed on its tree stage database; detailed route started at fourteen threads (``top_route.rst``)
+     - -2.5 after the tree; +4.7 at global route after its functional session (flow's timing, SS)
+     - -9.2 after the tree; 0 at global route
+     - func +20.3 (slow) / +5.2 (fast), shift +12.4 / +10.0, capture +12.4 / +10.0 at global route
+     - 0
+     - not routed in detail yet
+     - 24,509.6 at global route after the functional session
+
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6, R9's tile), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, R8 and R9).
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, R8 to R11).

@@ -20,32 +20,42 @@ tile, rebuilt from an empty build on a new machine at commit 002a9d8 with
 every sign-off figure equal to T4's; T6 is the current flow's tile (commit
 a186e9e), routed to zero violations, and `check_floorplan.py` passed all
 28 of its items on T6's and on R9's final databases.
-`mtu_top` is not signed off. No top of the current RTL (commit 9567400)
-has reached a final database, GDS or sign-off run, so the four reset mends
-of the specification's RTL freeze section, which the open list below
-names, are in no laid-out top yet. The last finished top is run E7: RTL of
-commit 062fb14 with the flow of commit 2032668, made by six ECO rounds
-stacked on run R2's route (`flow/archive/e7/`); its RTL predates the
-freeze changes, so it holds none of the four mends. The current RTL's
-layout, run R8 with the flow of commit 55fc379, went from synthesis
-through global route with no overflow, a detailed route to zero violations
-and the ECO stage's sessions, which met setup and hold in all three modes
-at both corners by the flow's own timing on the extracted route (`func`
-setup +3.5 ps SS, hold +5.1 ps SS and +5.0 ps FF); its ECO route was
-stopped in its fourth pass, and its build was lost with the machine it ran
-on. Run R9 rebuilt R8 from an empty build with the same RTL and flow
-and repeated every figure of R8 that it read up to its global route
-(placement +53.3 ps with ideal clocks; after the global route stage's
-functional session setup +4.5 ps SS, hold +13.3 ps SS and +5.0 ps FF, no
-overflow), where it stopped: its detailed route, ECO stage, ECO route,
-final stage and the top's sign-off take longer than one working session
-together (on R8 and R2 about 3 h, 0.5 h, over 2.5 h and 5.6 h), so they
-were not started, and the top needs a build that outlasts a session.
+`mtu_top` is not signed off. Run R10, `make signoff` on a clean checkout
+of commit 4862bc5 (RTL of commit 9567400, flow of commit 55fc379), made on
+other machines, is the first top of the current RTL with a final
+database, GDS and sign-off run, so the four reset mends of the
+specification's RTL freeze section are laid out in it. Its sign-off
+failed outside the pending list on equiv, gatesim, power, ir, crossings,
+electrical, slack and record (`runs/top_route.rst`, section R10). The
+cause of the first four was the tree stage, which hung five page-buffer
+SRAMs on clock-gate outputs, so that the final netlist failed every test
+of the bench; the flow of commit 3489197 hangs them on ungated taps.
+Run R11 laid the same RTL out with that flow on this machine to global
+route: `signoff run --only equiv,crossings,gatesim` passed on its tree
+stage database (equiv 6 of 6 with 6,904 of 6,904 macro inputs, the bench
+24 of 24 on synthesised and tree stage netlists), where the tree of the
+flow before failed equiv on R10's ten SRAM clock pins; its global route
+had no overflow and, after the functional session, setup +4.7 ps SS and
+hold +20.3 ps SS and +5.2 ps FF by the flow's timing. The stale scan
+crossing entry is gone, the record takes R10's figures, and the ECO stage
+now repairs to margins over the gaps between its timing and sign-off's
+(setup, hold and slew); no ECO stage, final database or sign-off run of
+that flow exists yet, so the electrical and slack misses, and the checks
+that R10's run judged on items of the pending list (drc, routing, lvs,
+clocks, whose verdicts are not recorded here), stay open. The layout from
+an empty build to sign-off (about 15 hours of compute on this machine:
+the top's detailed route 3 h, its ECO stage 0.5 h, its ECO route over
+2.5 h, sign-off 5.6 h) needs a build that outlasts a working session.
+The last finished top made on this machine is run E7: RTL of commit
+062fb14 with the flow of commit 2032668 (`flow/archive/e7/`), which
+predates the freeze changes.
 
 Figures in this file come from the runs named beside them; the newest are
-those of run R9 (RTL of commit 9567400, flow of commit 55fc379, run at
-commit 002a9d8: the tile to sign-off, the top to global route), of run R8
-beyond global route, and of the benches at commit 0215397.
+those of run R11 (RTL of commit 9567400, flow of commit 3489197, to
+global route with the sign-off probes on its tree stage), of run R10's
+sign-off (commit 4862bc5), of run R9 (the tile to sign-off at commit
+002a9d8), of run R8 beyond global route, and of the benches at commit
+0215397.
 
 ## Targets and results
 
@@ -56,8 +66,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6, R9 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6, R9 |
-| core clock, top, setup (sign-off) | as the tile | +26.2 ps (`func`, SS); current RTL by the flow's constraints on R8's extracted route: -17.5 ps before its ECO stage, +3.5 ps after it | E7; R8 |
-| hold, top (sign-off) | as the tile | +0.3 ps (`capture`, FF); current RTL by the flow's constraints on R8's extracted route: -12.8 ps SS, -8.1 ps FF in `func` before its ECO stage, after it +5.1 and +5.0 ps (`func`), +12.7 and +5.2 ps (`shift`), +5.1 and +5.0 ps (`capture`) | E7; R8 |
+| core clock, top, setup (sign-off) | as the tile | current RTL: -22.1 ps (`func`, SS; 87 endpoints, from `wr_ready[0]`); +26.2 ps (`func`, SS) on E7's older RTL; current RTL by the flow's constraints on R8's extracted route: -17.5 ps before its ECO stage, +3.5 ps after it | R10; E7; R8 |
+| hold, top (sign-off) | as the tile | current RTL: -0.32 ps (`func`, SS) and -0.012 ps (`func`, FF), one endpoint each; +0.3 ps (`capture`, FF) on E7's older RTL; current RTL by the flow's constraints on R8's extracted route: -12.8 ps SS, -8.1 ps FF in `func` before its ECO stage, after it +5.1 and +5.0 ps (`func`), +12.7 and +5.2 ps (`shift`), +5.1 and +5.0 ps (`capture`) | R10; E7; R8 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route after the balance 9.2 ps SS, 27.5 ps FF (R6: 30.5 ps SS, 22.8 ps FF) | E7; R8 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
@@ -94,9 +104,11 @@ shows it failing on a bad input (`check_chains.py`, `check_cells.py`,
 `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 9567400): no final database, GDS or
-  sign-off run (see Status). Until one exists, these mends of the RTL are
-  in no laid-out top:
+- the top of the current RTL (commit 9567400) with the flow of commit
+  3489197: no final database, GDS or sign-off run (see Status). Run R10
+  (commit 4862bc5) laid out these mends of the RTL, but its final netlist
+  failed the bench from the gated SRAM clocks, so none is shown working in
+  a laid-out top yet:
   1. IDLE and BUSY transfers to the AHB-Lite slave end at once with OKAY
      in a fabric reset, where they used to stall the bus until after the
      reset (`top:reset_idle_mux`, `top:reset_idle_single`);
@@ -108,20 +120,29 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
      lost (same tests);
   4. the handshake port flops take no transfer at a `core_clk` edge while
      `core_rst_n` is low (`top:reset_entry`);
+  (on R11's tree stage netlist the bench, these tests included, passed
+  under sign-off's gatesim);
+- R10's sign-off misses outside the former pending list, each now a row:
+  equiv (five SRAMs' clock pins), gatesim on the final netlist, the power
+  and ir workloads (all from the gated SRAM clocks, mended at the tree
+  stage and shown passing there on R11), electrical (slew up to 0.4024 ns
+  against 0.32 ns on 44 pins at FF) and slack (setup -22.1 ps, hold -0.32
+  ps), with the ECO stage's new margins not yet run;
 - the top's floorplan targets on a final top: `make signoff` runs
   `check_floorplan.py` on both final databases, for the targets that
   sign-off does not measure (channels between tiles, pin edges, M8 and M9
   for power only). Its tile level passed 28 of 28 items on T6's and R9's
-  final databases; its top level has run on placed, tree and global route
+  final databases; its top level ran on R10's final database with a result
+  not recorded here, and on this machine on placed, tree and global route
   databases only (R9's placement and global route of the current RTL: 62
   of 63 items each), where the item on buffers' supply pins cannot pass,
   since the flow joins them to the supply nets in its ECO route and final
   report (R9: 326 pins of placement's wire buffers, 32,676 at global
   route);
-- the ECO stage's route (`flow/mtu_top/eco_route.tcl`) has not run to its
-  end on a whole top of the current flow: R8's passed its third pass
-  without the router's error DRT-1231, which the flow of commit 55fc379
-  avoids, and was stopped in its fourth;
+- the ECO stage's route (`flow/mtu_top/eco_route.tcl`) ran to its end on
+  R10's top (flow of commit 55fc379; its figures are not recorded here),
+  and has not run with the ECO margins of commit 3489197, which give it
+  more nets to route;
 - the power-up case of the AHB-Lite slave's error response: its four
   flops have no reset and settle in the first four `fabric_clk` edges of
   the reset (Hexham-MTU interface, section Resets). `reset_xcheck.py`
@@ -132,8 +153,8 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   `fabric_clk` edge, which can start the ERROR response one cycle later:
   the bench's pins never change that close to an edge, so that case is
   not simulated;
-- sign-off's drc, routing and lvs checks, which last judged a top on R2 and
-  E7;
+- sign-off's drc, routing and lvs checks: R10's sign-off ran them, with
+  verdicts not recorded here; the last ones known here are R2's and E7's;
 - sign-off's clock check, which cannot finish on the top within a working
   session (on E7 its first of nine audit sessions alone took 2 h 35 min):
   its row starts with `tool:`, and `check_clocks.tcl` stands in for it only
