@@ -359,13 +359,13 @@ record beside this table.
    * - R11
      - mtu_top
      - 9567400
-     - the current RTL from an empty build on this machine with the flow of commit 3489197 (SRAMs on ungated taps): tile to its tree views, top through placement, the tree stage and global route with its ``func``, ``shift`` and ``capture`` sessions; sign-off's equiv, crossings and gatesim passed on its tree stage database; detailed route started at fourteen threads (``top_route.rst``)
-     - -2.5 after the tree; +4.7 at global route after its functional session (flow's timing, SS)
-     - -9.2 after the tree; 0 at global route
-     - func +20.3 (slow) / +5.2 (fast), shift +12.4 / +10.0, capture +12.4 / +10.0 at global route
+     - the current RTL from an empty build on this machine with the flow of commit 3489197 (SRAMs on ungated taps, ECO margins), over two working sessions with the build kept: placement, tree, global route, detailed route (1 h 4 min), the tile's route and final views, the ECO stage, ECO route and final stage; ``signoff run --only`` on the final top without drc, lvs and clocks: all passed but electrical (35 slew pins over at SS) (``top_route.rst``)
+     - +6.7 (sign-off, ``func``, SS)
+     - 0 (sign-off)
+     - +2.6 (SS), +5.0 (TT), +3.0 (FF), sign-off, worst of three modes
      - 0
-     - not routed in detail yet
-     - 24,509.6 at global route after the functional session
+     - 0 after the detailed route and after the ECO route (flow's router)
+     - 24,709 (sign-off)
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6, R9's tile), ``top_cts.rst`` (C1),

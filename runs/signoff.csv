@@ -21,16 +21,16 @@ mtu_top,bench_sustained_rate,3.298
 mtu_top,bench_workload_end_ns,3418
 mtu_top,bench_workload_rate,3.837
 mtu_top,bench_workload_start_ns,749
-mtu_top,cell_area_um2,24637
-mtu_top,core_area_um2,222772
-mtu_top,die_area_um2,227309
+mtu_top,cell_area_um2,24709
+mtu_top,core_area_um2,225682
+mtu_top,die_area_um2,230236
 mtu_top,excepted_endpoints,1136
 mtu_top,exceptions,20
-mtu_top,hold_slack_ns,-0.000323
+mtu_top,hold_slack_ns,0.002631
 mtu_top,max_delays_ns,1.25
 mtu_top,period_ns,1.25
-mtu_top,power_mw,401.255
-mtu_top,setup_slack_ns,-0.044532
+mtu_top,power_mw,402.615
+mtu_top,setup_slack_ns,0.006669
 mtu_top,synth_cells,101682
 mtu_top,timed_endpoints,235263
-mtu_top,wire_length_um,1.33609e+06
+mtu_top,wire_length_um,1.31517e+06

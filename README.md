@@ -20,42 +20,37 @@ tile, rebuilt from an empty build on a new machine at commit 002a9d8 with
 every sign-off figure equal to T4's; T6 is the current flow's tile (commit
 a186e9e), routed to zero violations, and `check_floorplan.py` passed all
 28 of its items on T6's and on R9's final databases.
-`mtu_top` is not signed off. Run R10, `make signoff` on a clean checkout
-of commit 4862bc5 (RTL of commit 9567400, flow of commit 55fc379), made on
-other machines, is the first top of the current RTL with a final
-database, GDS and sign-off run, so the four reset mends of the
-specification's RTL freeze section are laid out in it. Its sign-off
-failed outside the pending list on equiv, gatesim, power, ir, crossings,
-electrical, slack and record (`runs/top_route.rst`, section R10). The
-cause of the first four was the tree stage, which hung five page-buffer
-SRAMs on clock-gate outputs, so that the final netlist failed every test
-of the bench; the flow of commit 3489197 hangs them on ungated taps.
-Run R11 laid the same RTL out with that flow on this machine to global
-route: `signoff run --only equiv,crossings,gatesim` passed on its tree
-stage database (equiv 6 of 6 with 6,904 of 6,904 macro inputs, the bench
-24 of 24 on synthesised and tree stage netlists), where the tree of the
-flow before failed equiv on R10's ten SRAM clock pins; its global route
-had no overflow and, after the functional session, setup +4.7 ps SS and
-hold +20.3 ps SS and +5.2 ps FF by the flow's timing. The stale scan
-crossing entry is gone, the record takes R10's figures, and the ECO stage
-now repairs to margins over the gaps between its timing and sign-off's
-(setup, hold and slew); no ECO stage, final database or sign-off run of
-that flow exists yet, so the electrical and slack misses, and the checks
-that R10's run judged on items of the pending list (drc, routing, lvs,
-clocks, whose verdicts are not recorded here), stay open. The layout from
-an empty build to sign-off (about 15 hours of compute on this machine:
-the top's detailed route 3 h, its ECO stage 0.5 h, its ECO route over
-2.5 h, sign-off 5.6 h) needs a build that outlasts a working session.
-The last finished top made on this machine is run E7: RTL of commit
-062fb14 with the flow of commit 2032668 (`flow/archive/e7/`), which
-predates the freeze changes.
+`mtu_top` is not signed off. Run R11 is the current RTL (commit 9567400)
+laid out with the flow of commit 3489197 on this machine, from an empty
+build to a final database and GDS, with the tile rebuilt to its final
+views beside it (the tile's sign-off on them: SIGNOFF PASS, every figure
+equal to T4's). `signoff run signoff/mtu_top.toml --only` on R11's final
+top ran structure, equiv, grid, crossings, gatesim, placement, macros,
+power, parasitics, electrical, slack, corners, ir, routing and record:
+every one of them passed except electrical, whose slew at the slow
+corner is over the 0.32 ns limit on 35 pins (worst 0.370 ns) on the nets
+of delay cells that the ECO stage's hold repair inserted after its slew
+repair (`signoff/pending`, `runs/top_route.rst`, section R11), and
+record, which compared R11 with the figures of R10 that
+`runs/signoff.csv` held (setup) and which now holds R11's. Setup is
++6.7 ps and hold +2.6 ps by sign-off's timing (`func`, SS), and the bench
+passes on the final netlist from every start. Sign-off's drc and lvs,
+and its clock check (a `tool:` row), were not run on R11 within the
+working session, so the top has no whole sign-off run of this flow. Run
+R10, `make signoff` on a clean checkout of commit 4862bc5 (flow of
+commit 55fc379), made on other machines, failed equiv, gatesim, power
+and ir from five page-buffer SRAMs that its tree stage hung on
+clock-gate outputs, and missed slack and electrical; R11's flow hangs
+the SRAMs on ungated taps and repairs to margins in its ECO stage.
+Before R11, the last top finished on this machine was run E7: RTL of
+commit 062fb14 with the flow of commit 2032668 (`flow/archive/e7/`),
+which predates the freeze changes.
 
 Figures in this file come from the runs named beside them; the newest are
-those of run R11 (RTL of commit 9567400, flow of commit 3489197, to
-global route with the sign-off probes on its tree stage), of run R10's
+those of run R11 (RTL of commit 9567400, flow of commit 3489197, to a
+final top and sign-off's checks but drc, lvs and clocks), of run R10's
 sign-off (commit 4862bc5), of run R9 (the tile to sign-off at commit
-002a9d8), of run R8 beyond global route, and of the benches at commit
-0215397.
+002a9d8), of run R8, and of the benches at commit 0215397.
 
 ## Targets and results
 
@@ -66,8 +61,8 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 |---|---|---|---|
 | core clock, tile, setup (sign-off, every mode and corner) | 1.25 ns, 38 ps uncertainty, 5% OCV | +81.8 ps | T4, R2, T6, R9 |
 | hold, tile (sign-off) | 0 ps, 8 ps uncertainty | +7.0 ps | T4, R2, T6, R9 |
-| core clock, top, setup (sign-off) | as the tile | current RTL: -22.1 ps (`func`, SS; 87 endpoints, from `wr_ready[0]`); +26.2 ps (`func`, SS) on E7's older RTL; current RTL by the flow's constraints on R8's extracted route: -17.5 ps before its ECO stage, +3.5 ps after it | R10; E7; R8 |
-| hold, top (sign-off) | as the tile | current RTL: -0.32 ps (`func`, SS) and -0.012 ps (`func`, FF), one endpoint each; +0.3 ps (`capture`, FF) on E7's older RTL; current RTL by the flow's constraints on R8's extracted route: -12.8 ps SS, -8.1 ps FF in `func` before its ECO stage, after it +5.1 and +5.0 ps (`func`), +12.7 and +5.2 ps (`shift`), +5.1 and +5.0 ps (`capture`) | R10; E7; R8 |
+| core clock, top, setup (sign-off) | as the tile | current RTL: +6.7 ps (`func`, SS; `shift` +310.5, `capture` +485.6 ps); R10, flow before: -22.1 ps (`func`, SS; 87 endpoints, from `wr_ready[0]`); +26.2 ps (`func`, SS) on E7's older RTL | R11; R10; E7 |
+| hold, top (sign-off) | as the tile | current RTL: +2.6 ps (SS), +5.0 ps (TT), +3.0 ps (FF), worst of the three modes; R10, flow before: -0.32 ps (`func`, SS) and -0.012 ps (`func`, FF), one endpoint each; +0.3 ps (`capture`, FF) on E7's older RTL | R11; R10; E7 |
 | groups' mean port-register arrival (design review DR-9, `check_clocks.tcl`, which judges no single port register and no clock slew; sign-off's own check last judged R2: port registers up to 68.3 ps from the mean against 62.5 ps, 144 of 4,800 over, and 117.2 ps of clock slew at `fabric_reset_sync.stage1/CLK` against 60 ps) | within 30 ps | 22.5 ps SS, 10.6 ps TT, 19.2 ps FF; at global route after the balance 9.2 ps SS, 27.5 ps FF (R6: 30.5 ps SS, 22.8 ps FF) | E7; R8 |
 | tile sustained rate, 8 random-key runs of 512 records | 3.0 records per cycle | 3.674 | tile testbench `random_rate` |
 | engine sustained rate, lowest tile, 48-cycle memory latency, counted for each tile from the job's first read request to the tile's last write beat | 3.0 records per cycle | 3.295 | top testbench `random_rate`, RTL f431992 |
@@ -86,7 +81,7 @@ scripts named. Each figure names its run, and `runs/runs.rst` lists the runs.
 | scan chains, top | 32 chains within 5% | 4,804 to 4,872 flops (1.42%), all 32 flushed | E7 |
 | planned size, tile | 50,000 cells | 46,570 routed | T4 |
 | planned size, top's own logic | 200,000 cells | 101,722 with tiles and SRAMs | C2 |
-| router violations, top | none | 0 after five passes of the flow's detailed route (34,543, 2,180, 830, 22, 0), before the ECO route; not judged by sign-off's routing check | R8 |
+| router violations, top | none | 0 after the flow's detailed route (34,441, 2,237, 829, 32, 1, 1, 0) and after its ECO route (9,213, 937, 843, 8, 0) | R11 |
 
 ## What is closed and what is open
 
@@ -104,11 +99,16 @@ shows it failing on a bad input (`check_chains.py`, `check_cells.py`,
 `reset_xcheck.py`, `check_floorplan.py`, `drc_map.py`).
 
 Open, each with its row in `signoff/pending` where sign-off judges it:
-- the top of the current RTL (commit 9567400) with the flow of commit
-  3489197: no final database, GDS or sign-off run (see Status). Run R10
-  (commit 4862bc5) laid out these mends of the RTL, but its final netlist
-  failed the bench from the gated SRAM clocks, so none is shown working in
-  a laid-out top yet:
+- the top's slew at the slow corner on run R11's final top: 35 pins
+  over 0.32 ns in each mode (worst 0.370 ns), on the nets of HB4xp67
+  delay cells that the ECO stage's hold repair inserts after its slew
+  repair, into channel 3's drain; the flow's own final timing reads the
+  same pins and figures (`mtu_top:electrical`);
+- a whole sign-off run of the current top: R11's drc, lvs and clock check
+  were not run within the working session, and no `make signoff` of the
+  flow of commit 3489197 has run. The four reset mends of the RTL, which
+  R11's final netlist holds and whose tests passed there under sign-off's
+  gatesim, are:
   1. IDLE and BUSY transfers to the AHB-Lite slave end at once with OKAY
      in a fabric reset, where they used to stall the bus until after the
      reset (`top:reset_idle_mux`, `top:reset_idle_single`);
@@ -120,29 +120,17 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
      lost (same tests);
   4. the handshake port flops take no transfer at a `core_clk` edge while
      `core_rst_n` is low (`top:reset_entry`);
-  (on R11's tree stage netlist the bench, these tests included, passed
-  under sign-off's gatesim);
-- R10's sign-off misses outside the former pending list, each now a row:
-  equiv (five SRAMs' clock pins), gatesim on the final netlist, the power
-  and ir workloads (all from the gated SRAM clocks, mended at the tree
-  stage and shown passing there on R11), electrical (slew up to 0.4024 ns
-  against 0.32 ns on 44 pins at FF) and slack (setup -22.1 ps, hold -0.32
-  ps), with the ECO stage's new margins not yet run;
 - the top's floorplan targets on a final top: `make signoff` runs
   `check_floorplan.py` on both final databases, for the targets that
   sign-off does not measure (channels between tiles, pin edges, M8 and M9
   for power only). Its tile level passed 28 of 28 items on T6's and R9's
   final databases; its top level ran on R10's final database with a result
-  not recorded here, and on this machine on placed, tree and global route
-  databases only (R9's placement and global route of the current RTL: 62
+  not recorded here, has not run on R11's, and on this machine ran on
+  placed, tree and global route databases only (R9's placement and global route of the current RTL: 62
   of 63 items each), where the item on buffers' supply pins cannot pass,
   since the flow joins them to the supply nets in its ECO route and final
   report (R9: 326 pins of placement's wire buffers, 32,676 at global
   route);
-- the ECO stage's route (`flow/mtu_top/eco_route.tcl`) ran to its end on
-  R10's top (flow of commit 55fc379; its figures are not recorded here),
-  and has not run with the ECO margins of commit 3489197, which give it
-  more nets to route;
 - the power-up case of the AHB-Lite slave's error response: its four
   flops have no reset and settle in the first four `fabric_clk` edges of
   the reset (Hexham-MTU interface, section Resets). `reset_xcheck.py`
@@ -153,8 +141,9 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   `fabric_clk` edge, which can start the ERROR response one cycle later:
   the bench's pins never change that close to an edge, so that case is
   not simulated;
-- sign-off's drc, routing and lvs checks: R10's sign-off ran them, with
-  verdicts not recorded here; the last ones known here are R2's and E7's;
+- sign-off's drc and lvs checks: not run on R11; R10's sign-off ran them,
+  with verdicts not recorded here; the last ones known here are R2's and
+  E7's;
 - sign-off's clock check, which cannot finish on the top within a working
   session (on E7 its first of nine audit sessions alone took 2 h 35 min):
   its row starts with `tool:`, and `check_clocks.tcl` stands in for it only
@@ -165,19 +154,19 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   can show.
 
 `make signoff` cannot finish in six hours on this machine. Measured stage
-times: the tile's detailed route 1 h 59 min at eight threads (T4) and
-2 h 41 min at fourteen, 41 minutes of it beside the top's route (T6), and
-2 h 33 min at fourteen beside the top's stages up to global route (R9);
-the tile's whole sign-off run 29 minutes at eight jobs (T6) and 20 (R9);
-the top
-from synthesis to the end of the global route stage about 3 hours (R8:
-2 h 54 min, of which placement 49 min, the tree stage 37 min with its test
-sessions, global route 30 min and its sessions 50 min); the top's detailed
-route 3 h 0 min to zero violations at fourteen threads (R8), and its ECO
-stage's extraction and three sessions 27 minutes (R8); a whole sign-off run of the top 5.6 hours
-without its clock check (R2), which alone does not end in a session. The
-two detailed routes take 20 and up to 48 GB, so they cannot run side by
-side, and the routers and the top's sign-off set the time.
+times of run R11, one after another on this machine with nothing else
+large beside them: the tile to its tree views 36 minutes, the top's
+placement 34 minutes beside it, its tree stage 28 minutes and global
+route stage 47 minutes; the top's detailed route 1 h 4 min at fourteen
+threads (39.4 GB); the tile's route, final stage and final views 1 h 25
+min (the route 23.1 GB); the top's ECO stage 13 minutes, its ECO route 62
+minutes and its final stage 11 minutes; and `signoff run --only` of every
+top check but drc, lvs and clocks 46 minutes at eight jobs. A
+whole sign-off run of the top took 5.6 hours without its clock check on
+run R2, most of it in drc, and the clock check alone does not end in a
+session. The two detailed routes cannot run side by side, so the routers
+and the top's sign-off set the time, and the top is laid out over more
+than one session on a build that is kept.
 
 ## Using the repository
 
