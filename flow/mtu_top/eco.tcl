@@ -58,6 +58,9 @@ remove_fillers
 # Functional slew goes first, then setup, then hold at both corners. The
 # test modes repair hold alone and keep off the nets near functional setup
 # that the functional session wrote, with the larger delay cells barred.
+# Every session ends with a slew repair (repair_slew_after_hold), since the
+# delay cells that a hold repair inserts, and the nets that they drive, are
+# held to no slew limit by that repair.
 #
 # Sign-off times the top after the ECO's own route, from its own
 # extraction, while the nets that a repair here changes are timed on
@@ -70,19 +73,58 @@ remove_fillers
 # those gaps: setup 30 ps, hold 10 ps, slew 30% (224 ps) and capacitance 10%.
 set eco_setup_margin 30
 set eco_hold_margin 10
+set eco_slew_margin 30
+set eco_cap_margin 10
+
+# Worst hold slack (ps) of the slow and fast corners
+proc worst_hold_ps {} {
+  set worst 1e30
+  foreach corner {slow fast} {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# Slew repair after a hold repair
+# The slew repair resizes or buffers the delay cells' nets, which moves hold,
+# so where it leaves hold under the margin at either corner, hold is
+# repaired again and slew after it, for at most three rounds. The last
+# repair of the session is always the slew repair.
+proc repair_slew_after_hold {hold_args} {
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
+    set hold [worst_hold_ps]
+    puts [format "slew repair after hold, round %d: hold worst %.1f ps, max slew violations %d" \
+      $round $hold [sta::max_slew_violation_count]]
+    if {$hold >= $::eco_hold_margin || $round == 3} {
+      break
+    }
+    repair_timing -hold {*}$hold_args
+  }
+}
+
 if {$mode eq "func"} {
-  repair_design -slew_margin 30 -cap_margin 10 -verbose
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_iterations 200 -verbose
-  repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
+  set hold_args [list -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose]
+  repair_timing -hold {*}$hold_args
+  repair_slew_after_hold $hold_args
   write_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt [setup_path_nets $::env(MTU_PROTECT_MARGIN) 50000]
 } else {
   set protected [read_net_names $::env(RESULTS_DIR)/5_4_eco_protected_nets.txt]
   protect_nets $protected
   set_dont_use $::env(MTU_TEST_DONT_USE)
-  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  set hold_args [list -hold_margin $eco_hold_margin -verbose]
+  repair_timing -hold {*}$hold_args
+  repair_slew_after_hold $hold_args
   release_nets $protected
 }
 report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
+set channel [open $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt a]
+puts $channel [format "max slew violations %d, worst slew slack %.1f ps" \
+  [sta::max_slew_violation_count] [sta::time_sta_ui [sta::max_slew_check_slack]]]
+close $channel
 
 destroy_changed_wires [place_changed_cells $masters] $changed_file
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

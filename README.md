@@ -101,9 +101,12 @@ shows it failing on a bad input (`check_chains.py`, `check_cells.py`,
 Open, each with its row in `signoff/pending` where sign-off judges it:
 - the top's slew at the slow corner on run R11's final top: 35 pins
   over 0.32 ns in each mode (worst 0.370 ns), on the nets of HB4xp67
-  delay cells that the ECO stage's hold repair inserts after its slew
+  delay cells that the ECO stage's hold repair inserted after its slew
   repair, into channel 3's drain; the flow's own final timing reads the
-  same pins and figures (`mtu_top:electrical`);
+  same pins and figures (`mtu_top:electrical`). The ECO stage of the
+  current flow ends every session with a slew repair at its margin after
+  the hold repair, and repairs hold again where that repair leaves it
+  under its margin; that flow has not yet made a final top;
 - a whole sign-off run of the current top: R11's drc, lvs and clock check
   were not run within the working session, and no `make signoff` of the
   flow of commit 3489197 has run. The four reset mends of the RTL, which
