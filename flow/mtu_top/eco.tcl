@@ -120,11 +120,25 @@ if {$mode eq "func"} {
   repair_slew_after_hold $hold_args
   release_nets $protected
 }
-report_corner_timing $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
-set channel [open $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt a]
-puts $channel [format "max slew violations %d, worst slew slack %.1f ps" \
-  [sta::max_slew_violation_count] [sta::time_sta_ui [sta::max_slew_check_slack]]]
-close $channel
 
-destroy_changed_wires [place_changed_cells $masters] $changed_file
+# Timing and slew violations at the end of the repairs and again after the
+# changed cells are legalized
+proc report_eco_end {file when} {
+  report_corner_timing $file.part
+  set channel [open $file.part]
+  set lines [read $channel]
+  close $channel
+  file delete $file.part
+  set count [sta::max_slew_violation_count]
+  puts "max slew violations $when: $count"
+  set channel [open $file a]
+  puts $channel "$when:\n$lines\nmax slew violations $count"
+  close $channel
+}
+set report $::env(REPORTS_DIR)/5_4_eco_${mode}_timing.rpt
+close [open $report w]
+report_eco_end $report "after the repairs"
+set changed [place_changed_cells $masters]
+report_eco_end $report "after legalization"
+destroy_changed_wires $changed $changed_file
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
