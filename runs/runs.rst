@@ -366,7 +366,17 @@ record beside this table.
      - 0
      - 0 after the detailed route and after the ECO route (flow's router)
      - 24,709 (sign-off)
+   * - R12
+     - mtu_top
+     - 9567400
+     - the current RTL from an empty build on a new machine with the flow of commit 328c1d5 (slew repair after each hold repair in the ECO stage): R11's figures through global route; detailed route started and the working session ended there, without the ECO stage, its route, the final stage or sign-off (``top_route.rst``)
+     - +4.7 (global route stage's own timing)
+     - 0 (same)
+     - +20.3 (SS), +5.2 (FF), same
+     - 0
+     - not finished
+     - not measured
 
 Records: ``tile_place.rst`` (T1 to T3 and the clock tree trial),
 ``top_place.rst`` (P1), ``tile_route.rst`` (T4 to T6, R9's tile), ``top_cts.rst`` (C1),
-``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, R8 to R11).
+``top_route.rst`` (C2, R1, R2, E1 to E7, the routing analysis of R3, R4, R5 and R6, R8 to R12).

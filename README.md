@@ -42,13 +42,21 @@ commit 55fc379), made on other machines, failed equiv, gatesim, power
 and ir from five page-buffer SRAMs that its tree stage hung on
 clock-gate outputs, and missed slack and electrical; R11's flow hangs
 the SRAMs on ungated taps and repairs to margins in its ECO stage.
+Run R12 lays out the same RTL with the current flow (commit 328c1d5),
+whose ECO stage repairs slew after each hold repair, from an empty build
+on a new machine; it repeated R11's figures through global route and
+reached detailed route within its working session, and its ECO stage,
+ECO route, final stage and sign-off have not run, so the slew miss stands
+with R11's figures and R11 is the last finished top
+(`runs/top_route.rst`, section R12).
 Before R11, the last top finished on this machine was run E7: RTL of
 commit 062fb14 with the flow of commit 2032668 (`flow/archive/e7/`),
 which predates the freeze changes.
 
 Figures in this file come from the runs named beside them; the newest are
 those of run R11 (RTL of commit 9567400, flow of commit 3489197, to a
-final top and sign-off's checks but drc, lvs and clocks), of run R10's
+final top and sign-off's checks but drc, lvs and clocks), of run R12 (the
+same RTL with the flow of commit 328c1d5, to detailed route), of run R10's
 sign-off (commit 4862bc5), of run R9 (the tile to sign-off at commit
 002a9d8), of run R8, and of the benches at commit 0215397.
 
@@ -106,7 +114,7 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   same pins and figures (`mtu_top:electrical`). The ECO stage of the
   current flow ends every session with a slew repair at its margin after
   the hold repair, and repairs hold again where that repair leaves it
-  under its margin; that flow has not yet made a final top;
+  under its margin; that flow (run R12) has not yet made a final top;
 - a whole sign-off run of the current top: R11's drc, lvs and clock check
   were not run within the working session, and no `make signoff` of the
   flow of commit 3489197 has run. The four reset mends of the RTL, which
@@ -167,7 +175,10 @@ minutes and its final stage 11 minutes; and `signoff run --only` of every
 top check but drc, lvs and clocks 46 minutes at eight jobs. A
 whole sign-off run of the top took 5.6 hours without its clock check on
 run R2, most of it in drc, and the clock check alone does not end in a
-session. The two detailed routes cannot run side by side, so the routers
+session. Run R12, from an empty build on a new machine with the tile's
+route beside the top's placement, tree and global route stages, took 61
+minutes to the tile's tree views, and the tile's route 2 h 52 min beside
+the top; the top's detailed route started 4 h 42 min after the build. The two detailed routes cannot run side by side, so the routers
 and the top's sign-off set the time, and the top is laid out over more
 than one session on a build that is kept.
 
